@@ -90,11 +90,40 @@ define run_route
 	$(call logged,$(ORFS) $(ORFS_KEEP_GLOBAL_ROUTE) route,$(FLOW_DIR)/logs/route.log)
 endef
 
-# The DEF and netlist are written from the final database, and the GDS is the one
-# that the flow streamed from the same database's DEF.
+# The repair on the routed layout always runs, and its database takes the place of
+# the flow's fill stage, which adds nothing on this platform. The DEF and netlist are
+# written from the final database, and the GDS is the one that the flow streamed from
+# the same database's DEF.
+# The router's hold repair also pads ends that already meet the margin. On the routed
+# layout only the ends under the margin are repaired.
+ECO_HOLD_ARGS := -hold_missed_only
+ORFS_KEEP_ECO = $(ORFS_KEEP_ROUTE) $(foreach file,6_1_fill.odb 6_1_fill.sdc,-o $(RESULTS)/$(file))
+
 define run_final
 	$(call logged,$(ORFS) clean_finish,$(FLOW_DIR)/logs/clean_finish.log)
-	$(call logged,$(ORFS) $(ORFS_KEEP_ROUTE) finish,$(FLOW_DIR)/logs/final.log)
+	@rm -f $(RESULTS)/5_4_eco.odb $(RESULTS)/6_1_fill.odb $(RESULTS)/6_1_fill.sdc
+	$(call logged,env \
+		ECO_SLOW_LIBS="$(call orfs_value,SLOW_LIB_FILES)" \
+		ECO_FAST_LIBS="$(call orfs_value,FAST_LIB_FILES)" \
+		ECO_SET_RC="$(call orfs_value,SET_RC_TCL)" \
+		ECO_RCX_RULES="$(call orfs_value,RCX_RULES)" \
+		ECO_DONT_USE='$(FLOW_DONT_USE)' \
+		ECO_SDC=$(SDC) \
+		ECO_INPUT_DB=$(RESULTS)/5_route.odb \
+		ECO_OUTPUT_DB=$(RESULTS)/5_4_eco.odb \
+		ECO_WORK=$(FLOW_DIR)/eco \
+		MIN_ROUTING_LAYER=$(call orfs_value,MIN_ROUTING_LAYER) \
+		MIN_CLK_ROUTING_LAYER=$(call orfs_value,MIN_CLK_ROUTING_LAYER) \
+		MAX_ROUTING_LAYER=$(call orfs_value,MAX_ROUTING_LAYER) \
+		ECO_HOLD_MARGIN=$(call orfs_value,ECO_HOLD_MARGIN) \
+		ECO_SETUP_MARGIN=$(call orfs_value,ECO_SETUP_MARGIN) \
+		ECO_ROUNDS=$(call orfs_value,ECO_ROUNDS) \
+		ECO_HOLD_ARGS='$(ECO_HOLD_ARGS)' \
+		$(LAYPNR) -threads $(TOOL_THREADS) -exit -no_splash flow/eco.tcl,$(FLOW_DIR)/logs/eco.log)
+	@grep -E '^eco ' $(FLOW_DIR)/logs/eco.log
+	cp $(RESULTS)/5_4_eco.odb $(RESULTS)/6_1_fill.odb
+	cp $(RESULTS)/5_route.sdc $(RESULTS)/6_1_fill.sdc
+	$(call logged,$(ORFS) $(ORFS_KEEP_ECO) finish,$(FLOW_DIR)/logs/final.log)
 	@mkdir -p $(FINAL_DIR)
 	$(call logged,env \
 		FINAL_DB=$(RESULTS)/6_final.odb \
@@ -121,6 +150,14 @@ define run_stage_report
 		REPORT_SPEF=$(basename $(3)).spef \
 		$(LAYPNR) -exit -no_splash flow/report_stage.tcl || exit 1; done,$(3))
 	@grep -E '^(mode|setup|hold|tns|skew|latency|cells|vt_|utilization)' $(3)
+endef
+
+define run_hold_buffers
+	$(call logged,env \
+		HOLD_DB=$(RESULTS)/6_final.odb \
+		HOLD_REPAIR_CELLS=$(FLOW_DIR)/eco/eco_cells.txt \
+		$(LAYPNR) -exit -no_splash flow/hold_buffers.tcl,$@)
+	@sed -n '/^kind/,$$p' $@
 endef
 
 # DEF, as OpenROAD cannot read the router's database, and the netlists
