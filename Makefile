@@ -90,7 +90,7 @@ $(RESULTS)/3_place.odb: $(STAMP_DIR)/place.sum
 cts: $(RESULTS)/4_cts.odb
 
 $(STAMP_DIR)/cts.sum: $(RESULTS)/3_place.odb FORCE
-	$(call stamp,$(STAMP_DIR)/place.sum $(CTS_SCRIPTS) $(SDC),$(call config_before,GLOBAL ROUTE))
+	$(call stamp,$(STAMP_DIR)/place.sum $(CTS_SCRIPTS) $(SDC),$(call config_before,POST-ROUTE REPAIR))
 
 $(RESULTS)/4_cts.odb: $(STAMP_DIR)/cts.sum
 	$(run_cts)
@@ -100,7 +100,7 @@ $(RESULTS)/4_cts.odb: $(STAMP_DIR)/cts.sum
 grt: $(RESULTS)/5_1_grt.odb
 
 $(STAMP_DIR)/grt.sum: $(RESULTS)/4_cts.odb FORCE
-	$(call stamp,$(STAMP_DIR)/cts.sum,$(call config_before,DETAILED ROUTE))
+	$(call stamp,$(STAMP_DIR)/cts.sum,$(call config_before,POST-ROUTE REPAIR))
 
 $(RESULTS)/5_1_grt.odb: $(STAMP_DIR)/grt.sum
 	$(run_global_route)
@@ -110,7 +110,7 @@ $(RESULTS)/5_1_grt.odb: $(STAMP_DIR)/grt.sum
 route: $(RESULTS)/5_route.odb
 
 $(STAMP_DIR)/route.sum: $(RESULTS)/5_1_grt.odb FORCE
-	$(call stamp,$(STAMP_DIR)/grt.sum,$(call config_before,FINISHING))
+	$(call stamp,$(STAMP_DIR)/grt.sum,$(call config_before,POST-ROUTE REPAIR))
 
 $(RESULTS)/5_route.odb: $(STAMP_DIR)/route.sum
 	$(run_route)
@@ -123,7 +123,7 @@ FINAL_FILES := $(addprefix $(FINAL_DIR)/ade.,def gds v)
 final: $(FINAL_FILES) $(FINAL_DIR)/ade.png $(FLOW_DIR)/scan_chains.txt
 
 $(STAMP_DIR)/final.sum: $(RESULTS)/5_route.odb FORCE
-	$(call stamp,$(STAMP_DIR)/route.sum flow/final.tcl flow/config.mk,)
+	$(call stamp,$(STAMP_DIR)/route.sum flow/eco.tcl flow/final.tcl flow/config.mk $(SDC),)
 
 $(FINAL_FILES) &: $(STAMP_DIR)/final.sum
 	$(run_final)
@@ -140,7 +140,7 @@ $(FLOW_DIR)/scan_chains.txt: $(RESULTS)/3_place.odb
 # STAGE REPORTS
 # Setup and hold at both corners in both modes, with the constraints as sign-off
 # reads them, and the cell, clock and Vt figures of the stage.
-STAGE_REPORTS := $(addprefix $(FLOW_DIR)/reports/,cts.txt grt.txt route.txt)
+STAGE_REPORTS := $(addprefix $(FLOW_DIR)/reports/,cts.txt grt.txt route.txt final.txt hold_buffers.txt)
 
 .PHONY: reports
 reports: $(STAGE_REPORTS)
@@ -153,6 +153,14 @@ $(FLOW_DIR)/reports/grt.txt: $(RESULTS)/5_1_grt.odb flow/report_stage.tcl
 
 $(FLOW_DIR)/reports/route.txt: $(RESULTS)/5_route.odb flow/report_stage.tcl
 	$(call run_stage_report,$(RESULTS)/5_route.odb,extraction,$@)
+
+$(FLOW_DIR)/reports/final.txt: $(RESULTS)/6_final.odb flow/report_stage.tcl
+	$(call run_stage_report,$(RESULTS)/6_final.odb,extraction,$@)
+
+# Hold buffers by the pins that their chains end on, and those that the post-route
+# repair added
+$(FLOW_DIR)/reports/hold_buffers.txt: $(RESULTS)/6_final.odb flow/hold_buffers.tcl
+	$(run_hold_buffers)
 
 # PLACED DESIGN
 $(FLOW_DIR)/ade_placed.def $(FLOW_DIR)/ade_placed.v $(EQUIVALENCE_DIR)/netlist/ade_placed.v &: $(RESULTS)/3_place.odb flow/export.tcl

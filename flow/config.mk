@@ -67,3 +67,12 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(DESIGN_DIR)/cts.tcl
 # The flow unsets SDC_FILE before this stage, so the constraints reach cts.tcl under a name of their own.
 export FLOW_SDC_FILE = $(SDC_FILE)
+
+# POST-ROUTE REPAIR
+# The repair on the routed layout aims at the hold margin above plus the gap between
+# the flow's extraction and sign-off's. At the fast corner the flow read the ends
+# within 8 ps of hold up to 2.9 ps better than sign-off (run F), and a session with
+# both corners loaded reads the input drivers up to 0.7 ps better again.
+export ECO_HOLD_MARGIN = 9
+export ECO_SETUP_MARGIN = 10
+export ECO_ROUNDS = 3
