@@ -4,7 +4,8 @@ Design review
 The plan was reviewed before design work against concrete failing cases.
 Each finding below has its case, its severity, the fix that the specification
 now carries, and the test or run that covers it. Cases R1 to R4 came from a
-second reading of the plan.
+second reading of the plan. Latencies are counted as in the interface note
+(Throughput and latency).
 
 .. list-table::
    :header-rows: 1
@@ -35,13 +36,15 @@ second reading of the plan.
        the credit-return rule for the cores.
      - Bench run ``credits`` (a frame for a busy core ahead of frames for idle cores; later frames dispatch and ingress goes on)
    * - DR3
-     - Four operands of one frame two per cycle: the first three are written
-       in cycles 4 to 6, the reads run in 7 to 9, and the first beat comes in
-       cycle 13. A register stage across the spine would make it 15.
+     - Four operands of one frame two per cycle. Counted in edges from the
+       transfer of the first pair, the first three are written at 4 to 6, the
+       reads run at 7 to 9, and the first beat is sampled at 13, a latency of
+       12 from the last pair. A register stage across the spine would make the
+       latency 14.
      - medium
      - Writes go straight to the macro when the operand queue is empty, and
        no register stage is added on this path.
-     - Bench run ``latency``: 10 cycles lone, 12 for the burst (``FIGURE latency_cycles 12``)
+     - Bench run ``latency``: 10 for a lone last operand, 12 for the burst (``FIGURE latency_cycles 12``)
    * - DR4
      - Hold set with traffic, bank 0's buffers full, the waiting assemble
        operation blocks the operand queue. A backdoor read never gets a place.
@@ -124,3 +127,16 @@ second reading of the plan.
      - Any generation mismatch is dropped. Producers send an operand for the
        next generation only after the current one is dispatched.
      - Bench run ``drops`` (slot 0 of generation 6 before generation 5 completes is dropped as ``DROP_GENERATION``)
+
+Mutant survivor
+---------------
+
+Sign-off's ``mutants`` check of run F leaves one survivor. Mutant 101 ties the
+``reset`` term of ``reset || !ready_valid[b][0]`` to 0 in the clear of
+``pass_count[2]``, the pass-over count of bank 2 in ``dispatch_allocator`` (the
+report names the reset net by its alias ``g_bank[0].u_bank.u_assembler.reset``).
+A legal reset of at least 4 cycles (interface note, Clocks and resets) gives at
+least two edges of internal reset, and once the first has emptied the ready
+queue, the other term ``!ready_valid[2][0]`` clears the count at the second.
+Only an illegal reset with a single edge of internal reset can leave a stale
+count, and with it a stale reservation.

@@ -360,12 +360,16 @@ The requirement of two messages per cycle holds for four-operand frames. One
 grant per cycle caps dispatch at one frame per cycle, so arity 1 runs at about
 one message per cycle and arity 2 close to two.
 
-Latency is counted in rising edges of ``clk_core`` from the edge that
-transfers the last operand of a frame to the first edge at which its first
-beat is present at a dispatch port. Without contention (no other traffic in
-that bank, the target core holding its credit, no hold) it is at most 13. For a four-operand frame it is 10 for a lone last operand and
-12 when the four operands arrive two per cycle. A smaller arity needs fewer
-operand reads and takes at most as long.
+Latency is counted in rising edges of ``clk_core``. If the last operand of a
+frame is transferred at edge t and the first beat of that frame is first
+sampled at a dispatch port (``dspN_valid`` high, ``dspN_last`` low) at edge
+t + n, the latency is n. Every latency figure of the block uses this count.
+
+Without contention (no other traffic in that bank, the target core holding
+its credit, no hold) the latency is at most 13. For a four-operand frame it is
+10 for a lone last operand and 12 when the four operands arrive two per cycle,
+the last two at the same edge. A smaller arity needs fewer operand reads and
+takes at most as long.
 
 Register port
 -------------

@@ -39,7 +39,8 @@ Targets
        traffic spread over the banks
    * - Latency
      - At most 13 cycles from the last operand's transfer to the first beat,
-       without contention
+       without contention, counted as in the interface note (Throughput and
+       latency)
    * - Vt mix
      - SLVT at most 35% of instances
    * - Size
@@ -56,9 +57,11 @@ Technology
 ----------
 
 M8, M9, V7 and V8 are removed from this product. A set-up script derives the
-reduced technology from the installed kit at build time: the technology LEF,
-the RC settings and the GDS layer map lose those layers and nothing else.
-Signals and the power grid share M1 to M7, and every flow step and the
+reduced technology from the installed kit at build time. The technology LEF,
+the RC settings, the routing tracks and the GDS layer map lose those layers,
+with the vias and via rules between them, and nothing else. The pad via keeps
+its shapes and lands on M7 in place of M9 (integration notes, Technology
+set-up). Signals and the power grid share M1 to M7, and every flow step and the
 sign-off use the reduced files.
 
 Block diagram
@@ -140,8 +143,9 @@ reported apart.
 Bank pipeline
 -------------
 
-Cycle 0 is the cycle in which the last operand of a frame is transferred at a
-west port.
+Cycles are numbered by the latency count of the interface note (Throughput
+and latency). Cycle 0 ends at the edge that transfers the last operand of a
+frame at a west port, and cycle n ends n edges later.
 
 .. list-table::
    :header-rows: 1
@@ -165,23 +169,22 @@ west port.
        when the operand queue is empty. A completing operand starts an assemble
        operation that carries the forwarded operand and the header fields
    * - 5 to 7
-     - Assemble: up to three operand reads, one per cycle, into a free buffer
+     - Assemble: up to three operand reads, one per cycle, into a free buffer.
+       The buffer index is pushed into the ready queue with the last read
    * - 8
-     - The buffer index is pushed into the ready queue
-   * - 9
      - Allocator grant
-   * - 10
+   * - 9
      - The bank drives beat 0 on its beat bus, and the crossbar port register
        loads it
-   * - 11
+   * - 10
      - First beat at the dispatch port
 
-A lone last operand takes 11 cycles against the limit of 13. The worst
-uncontended case is a frame whose four operands arrive two per cycle, because
-its own first operands are still being written when the last one completes.
-With the write bypass into the macro it takes 12 cycles. The cluster scheduler
-wakes the target core 13 cycles ahead, so no register stage may be added on
-this path.
+A lone last operand of a four-operand frame takes 10 cycles against the limit
+of 13. The worst uncontended case is a frame whose four operands arrive two per
+cycle, because its own first operands are still being written when the last
+one completes. With the write bypass into the macro it takes 12 cycles. The
+cluster scheduler wakes the target core 13 cycles ahead, so no register stage
+may be added on this path.
 
 Hazards
 -------
@@ -316,8 +319,9 @@ Verification
   (models note).
 - The self-checking testbench prints ``FIGURE msgs_per_cycle`` and
   ``FIGURE frames_per_cycle`` from the workload run, and
-  ``FIGURE latency_cycles`` from the uncontended latency run. The goals are at
-  least 1.98, at least 0.495 and at most 13.
+  ``FIGURE latency_cycles`` from the uncontended latency run, as the largest
+  latency it measured there. The goals are at least 1.98, at least 0.495 and
+  at most 13.
 - The sign-off is the project's ``signoff`` command. Scan shift, the
   four-state reset check, utilization, skew, insertion delay, the Vt mix and
   the GDS layers are checked by the project's own scripts.
