@@ -7,6 +7,7 @@ FINAL_DIR ?= $(BUILD)/final
 CHECKED_NETLIST ?= $(firstword $(wildcard $(FINAL_DIR)/ade.v $(RESULTS)/6_final.v) $(FINAL_DIR)/ade.v)
 CHECKED_DEF ?= $(FINAL_DIR)/ade.def
 CHECKED_GDS ?= $(FINAL_DIR)/ade.gds
+CHECKED_PLACED_DEF ?= $(FLOW_DIR)/ade_placed.def
 SCAN_CHAINS ?= $(FLOW_DIR)/scan_chains.txt
 SIGNOFF_PARASITICS ?= $(BUILD)/signoff/ade/parasitics
 STOCK_LAYER_MAP := $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt
@@ -29,7 +30,7 @@ define run_check
 	[ $$status -eq 0 ] && ! grep -q '^FAIL' $(CHECKS_DIR)/$(1).log
 endef
 
-.PHONY: vt-mix gds-layers clock-tree own-checks
+.PHONY: vt-mix gds-layers clock-tree floorplan-targets-check own-checks
 
 vt-mix:
 	$(call run_check,vt_mix,env CHECK_LEFS="$(check_lefs)" CHECK_DEF=$(CHECKED_DEF) \
@@ -43,6 +44,13 @@ clock-tree:
 		CHECK_LIBS="$(call orfs_value,SLOW_LIB_FILES)" CHECK_SDC=$(SDC) \
 		CHECK_SPEF_DIR=$(SIGNOFF_PARASITICS) CHECK_SET_RC="$(call orfs_value,SET_RC_TCL)" \
 		timeout 1800 openroad -exit -no_init -no_splash -threads $(CHECK_THREADS) checks/clock_tree.tcl)
+
+# The floorplan targets of a placed DEF as it is. Unlike floorplan-targets, this
+# remakes nothing, so it can judge a copy of the DEF.
+floorplan-targets-check:
+	$(call run_check,floorplan_targets,env CHECK_LEFS="$(check_lefs)" CHECK_DEF=$(CHECKED_PLACED_DEF) \
+		CHECK_CONFIG=flow/config.mk CHECK_SYNTH_COUNTS=$(SYNTH_DIR)/ade_synth_counts.txt \
+		timeout 1800 openroad -exit -no_init -no_splash -threads $(CHECK_THREADS) checks/floorplan_targets.tcl)
 
 # ALL CHECKS
 OWN_CHECKS := scan-shift four-state-rtl four-state-synth four-state-final vt-mix gds-layers clock-tree

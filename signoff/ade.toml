@@ -50,3 +50,58 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after the first global placement"
+
+# FAULTS
+[[fault]]
+name = "match_bypass_removed"
+patch = "tests/cases/faults/match_bypass_removed.patch"
+fails = "bench"
+release = true
+
+[[fault]]
+name = "reservation_removed"
+patch = "tests/cases/faults/reservation_removed.patch"
+fails = "bench:run/test=credits"
+release = true
+
+[[fault]]
+name = "credits_after_reset"
+patch = "tests/cases/faults/credits_after_reset.patch"
+fails = "bench:run/test=reset_core"
+release = true
+
+[[fault]]
+name = "backdoor_behind_queue"
+patch = "tests/cases/faults/backdoor_behind_queue.patch"
+fails = "bench:run/test=onebank"
+release = true
+
+[[fault]]
+name = "skid_valid_unreset"
+patch = "tests/cases/faults/skid_valid_unreset.patch"
+command = "make four-state-rtl"
+says = "unknown: msg0_ready"
+
+[[fault]]
+name = "scan_chain_broken"
+needs = ["build/final/ade.v", "build/flow/scan_chains.txt"]
+build = "python3 tests/cases/faults/break_scan_chain.py build/final/ade.v build/flow/scan_chains.txt build/final/ade.v"
+command = "make scan-shift CHECKED_NETLIST=build/final/ade.v SCAN_CHAINS=build/flow/scan_chains.txt"
+says = "FAIL scan_shift_final: 1 of 16 chains do not shift through"
+release = true
+
+[[fault]]
+name = "macro_off_spine"
+needs = ["build/flow/ade_placed.def"]
+build = "python3 tests/cases/faults/shift_macro.py build/flow/ade_placed.def build/flow/ade_placed.def"
+command = "make floorplan-targets-check CHECKED_PLACED_DEF=build/flow/ade_placed.def"
+says = "FAIL macro_position: bank 0 header is not against the spine from the west"
+release = true
+
+[[fault]]
+name = "gds_m8_strap"
+needs = ["build/final/ade.gds"]
+build = "$PYTHON_EXE tests/cases/faults/add_m8_strap.py build/final/ade.gds build/final/ade.gds"
+command = "make gds-layers CHECKED_GDS=build/final/ade.gds"
+says = "FAIL gds_layers: 1 shapes on removed layers"
+release = true
