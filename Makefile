@@ -204,9 +204,12 @@ include checks/checks.mk
 include flow/handoff.mk
 
 # SIGN-OFF
-# Only the whole run signs off; the partial runs of CI print SIGNOFF PARTIAL.
+# Only the whole run signs off; the partial runs of CI print SIGNOFF PARTIAL. The
+# whole run applies the release bars, so every fault is planted and nothing may be
+# pending. SIGNOFF_FLAGS=--record writes its figures to runs/signoff.csv.
 SIGNOFF_CONFIG := signoff/ade.toml
 SIGNOFF_DIR := $(BUILD)/signoff
+SIGNOFF_FLAGS ?=
 
 .PHONY: signoff-function signoff-early signoff-run signoff
 signoff-function:
@@ -216,7 +219,7 @@ signoff-early: $(FLOW_DIR)/ade_placed.def
 	signoff run $(SIGNOFF_CONFIG) --early $<
 
 signoff-run: final
-	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_DIR)/ade
+	signoff run $(SIGNOFF_CONFIG) --release $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/ade
 
 signoff: signoff-run
 	$(MAKE) own-checks SIGNOFF_PARASITICS=$(SIGNOFF_DIR)/ade/parasitics
