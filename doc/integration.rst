@@ -2,15 +2,308 @@ Chip integration
 ================
 
 Each cluster of the chip holds one Treviso-ADE engine, placed as the hardened block ``ade``. The block is 127.98 um wide
-and 165.78 um tall, uses M1 to M7 of the reduced ASAP7 stack and has no routing space left over it. Chip integration
-takes the routed GDS, an abstract, timing views at the slow and fast corners, the netlist with its parasitics, the
-constraints of both modes and the technology set-up script.
+and 165.78 um tall, uses M1 to M7 of the reduced ASAP7 stack and leaves no routing space over it. The layout handed
+over is that of run F (layout of commit 2472e26, SIGNOFF PASS). Every figure below names the run that made it.
 
-The block is not signed off. Its own static IR drop (4.38% on VDD, 4.54% on VSS) is over the 2.5% limit, and the views
-are built from the routed database as it stands.
+Pins
+----
 
-Views
+The obstructions of the abstract cover the whole die on M1 to M7, so the chip's wires meet each pin at the edge and
+never cross the block. The east and west edges alternate M4 and M6 from pin to pin. M4 and M5 pins are 0.024 um wide
+and reach 0.084 um into the die, M6 pins are 0.032 um wide and reach 0.070 um. Positions are pin centres in um from the
+lower left corner of the die, read from the DEF of run F.
+
+.. list-table:: Signal pins, run F layout
+   :header-rows: 1
+
+   * - Edge
+     - Layer
+     - Ports
+     - Order
+   * - West
+     - M4, M6
+     - ``msg0_*``, ``msg1_*`` (170)
+     - Port 0 upward from y = 83.39 and port 1 downward from y = 82.38, at a mean pitch of 0.144 um. Each port runs
+       ``valid``, ``ready``, ``type``, ``frame``, ``slot``, ``gen``, ``operand``, with bit 0 first.
+   * - East
+     - M4, M6
+     - ``dsp0_*`` to ``dsp7_*``, ``core_credit[7:0]`` (1368)
+     - Core order from north to south, each core in its own eighth of the edge (table below). From the north end of
+       its eighth a core runs ``valid``, ``last``, ``data[0]`` to ``data[167]`` and then its credit bit.
+   * - North
+     - M5
+     - ``clk_core``, ``rst_core_n``, ``clk_cfg``, ``rst_cfg_n``, ``cfg_*`` (77)
+     - ``rst_core_n`` at x = 39.32 and ``clk_core`` at 40.28, west of the macro spine. The register port from x =
+       90.06 to 100.72 at a 0.144 um pitch: ``clk_cfg``, ``rst_cfg_n``, ``cfg_req``, ``cfg_write``, ``cfg_addr``,
+       ``cfg_wdata``, ``cfg_ack``, ``cfg_rdata``.
+   * - South
+     - M5
+     - ``scan_en``, ``scan_in[15:0]``, ``scan_out[15:0]`` (33)
+     - ``scan_en`` at x = 40.28, ``scan_in`` from 3.08 to 37.93, ``scan_out`` from 87.71 to 122.56, bit 0 first.
+
+The dispatch ports leave in core order, so the chip must run the cores' channels along the east edge in the same
+order, core 0 at the north end. Each channel takes its ``dspN_*`` pins and its ``core_credit[N]`` pin within its own
+span.
+
+.. list-table:: East-edge spans, run F layout
+   :header-rows: 1
+
+   * - Core
+     - Pins
+     - From y (``dspN_valid``)
+     - To y (``core_credit[N]``)
+   * - 0
+     - 171
+     - 164.22
+     - 144.88
+   * - 1
+     - 171
+     - 143.77
+     - 124.43
+   * - 2
+     - 171
+     - 123.28
+     - 103.98
+   * - 3
+     - 171
+     - 102.83
+     - 83.48
+   * - 4
+     - 171
+     - 82.38
+     - 63.04
+   * - 5
+     - 171
+     - 61.93
+     - 42.59
+   * - 6
+     - 171
+     - 41.48
+     - 22.14
+   * - 7
+     - 171
+     - 21.04
+     - 1.69
+
+Clocks
+------
+
+``clk_core`` (850 MHz) and ``clk_cfg`` (200 MHz) are asynchronous to each other. Each drives its own tree inside the
+block. The port budgets count from the mean clock arrival at the block's port registers, which each SDC takes as the
+reference pin of its port delays. The chip's tree must therefore reach each clock pin of the block earlier than the
+chip's registers on the other side of the ports, by the insertion delay below. In the chip's clock tree synthesis the
+two pins are sinks with that insertion delay, not plain register pins, and the balance must be checked at both
+corners because the insertion differs by more than 100 ps between them.
+
+.. list-table:: Clock arrival at the port registers, run F, both modes
+   :header-rows: 1
+
+   * - Clock
+     - Port registers
+     - Mean insertion, SS (ps)
+     - Mean insertion, FF (ps)
+     - Spread, SS / FF (ps)
+   * - ``clk_core``
+     - 1719
+     - 273.3
+     - 158.2
+     - 7.6 / 10.6
+   * - ``clk_cfg``
+     - 73
+     - 82.7
+     - 45.8
+     - 3.2 / 5.5
+
+The insertion figures are the ``clock_arrival_*`` figures of the sign-off report, and the spread is the largest
+distance of a port register from that mean (sign-off ``clocks`` check).
+
+Resets
+------
+
+``rst_core_n`` and ``rst_cfg_n`` are asynchronous and active low. Each enters a two-flop synchronizer in its own domain
+and must be held low for at least 4 cycles of its own clock while that clock runs. Inside the block the path from
+each reset pin to its synchronizer is bounded to one ``clk_core`` period (1176 ps) with no hold check, so the chip has
+to meet only the minimum length. The rules are in the interface note (Clocks and resets, Credits). In short:
+
+- ``rst_core_n`` alone clears every register of the ``clk_core`` domain and gives each core back its one credit. The
+  banks then sweep their headers, and the message ports stay not ready until the sweep is done, at most 72 cycles
+  after ``rst_core_n`` rises. The register port acknowledges nothing while the ``clk_core`` domain is in reset.
+- ``rst_cfg_n`` alone clears only the ``clk_cfg`` front end of the register port. Every programmer-visible register
+  keeps its value. An access already passed to ``clk_core`` is made there, but its acknowledge is lost. Recovery
+  from a reset of one domain alone is specified at 850 and 200 MHz (interface note, Register port).
+- The cores must be reset together with the engine. A core that keeps running across a reset of ``clk_core`` would
+  return a credit that the engine has already restored, and could then receive two frames whose beats collide at its
+  port.
+
+Port timing
+-----------
+
+The budgets are those of ``constraints/ade_func.sdc`` (see Timing constraints, Ports): the share of the period that the
+chip may use outside the block, counted from the mean clock arrival above. Minimum delays are 0 ps, inputs are driven
+by ``BUFx4_ASAP7_75t_R`` and outputs drive 4 fF.
+
+The slacks below are the block's own, at the registers next to each group of ports. We took them in a timing session
+(OpenROAD, 4 threads) on run F's routed database with the sign-off libraries and parasitics of each corner and
+``constraints/ade_func.sdc``, as the worst path from each group of inputs and to each group of outputs. They agree with
+the per-endpoint slacks that sign-off wrote for run F.
+
+.. list-table:: Port slack in function mode, run F (ps)
+   :header-rows: 1
+
+   * - Ports
+     - Budget
+     - Setup, SS
+     - Setup, FF
+     - Hold, SS
+     - Hold, FF
+   * - ``msg0_*``, ``msg1_*`` in
+     - 470
+     - 260.9
+     - 467.6
+     - 59.4
+     - 12.1
+   * - ``msg0_ready``, ``msg1_ready``
+     - 470
+     - 457.1
+     - 556.9
+     - 132.9
+     - 56.4
+   * - ``core_credit``
+     - 530
+     - 395.9
+     - 500.0
+     - 27.1
+     - 1.7
+   * - ``dsp*``
+     - 590
+     - 321.9
+     - 446.8
+     - 121.3
+     - 53.3
+   * - ``cfg_req``, ``cfg_write``, ``cfg_addr``, ``cfg_wdata``
+     - 2000
+     - 2767.2
+     - 2864.6
+     - 26.2
+     - 5.4
+   * - ``cfg_ack``, ``cfg_rdata``
+     - 2000
+     - 2759.8
+     - 2872.2
+     - 104.5
+     - 46.2
+   * - ``scan_in``
+     - 470.4, chain 15 2000
+     - 352.7
+     - 519.0
+     - 19.4
+     - 12.3
+   * - ``scan_out``
+     - 470.4, chain 15 2000
+     - 317.0
+     - 482.1
+     - 152.6
+     - 70.8
+   * - ``rst_core_n``, ``rst_cfg_n``
+     - bounded to 1176
+     - 1117.0
+     - 1144.5
+     - not checked
+     - not checked
+
+The worst setup at SS is ``msg0_valid`` into the clock gate of the ingress head entry. The worst hold is
+``core_credit[7]`` into the allocator's ``credit_return[7]``, 1.7 ps at FF, and the worst hold inside the block is
+1.8 ps at FF, at the scan input of a flop (run F). Chip-level flat timing reads hold inside a block a few ps worse than
+the block alone, so run F leaves no hold margin for it. The chip's flat run should expect hold misses at
+``core_credit``, possibly at ``cfg_wdata`` (5.4 ps), and inside the block. At the input ports the chip can add delay on
+its own side of the pin, since the budgets assume a minimum input delay of 0 ps. The internal paths can only be fixed
+in the block.
+
+Modes and scan shift
+--------------------
+
+- Function mode (``constraints/ade_func.sdc``) holds ``scan_en`` low and runs the clocks at 1176 and 5000 ps.
+- Shift mode (``constraints/ade_shift.sdc``) holds ``scan_en`` high and runs both clocks at 10000 ps (100 MHz). Every
+  port takes 40% of that period (4000 ps) on the clock of the registers behind it: the message, credit, dispatch and
+  chain 0 to 14 ports on ``clk_core``, the register port and chain 15 on ``clk_cfg``.
+- The 16 chains hold 79 to 805 flops each (own check ``scan-shift``, run F). No chain mixes the clocks, and the chip
+  must keep ``scan_in[15]`` and ``scan_out[15]`` on ``clk_cfg``.
+- The timing views are written from function mode and have no ``scan_en`` arc. Scan shift is therefore timed flat at
+  the chip, from ``ade.v``, the parasitics and ``ade_shift.sdc``. Run F had 961.1 ps of setup slack at SS and 1.7 ps
+  of hold slack at FF in shift mode.
+- Both modes hold ``scan_en`` constant, so neither times a change of ``scan_en``. The chip's own test timing must
+  cover it.
+
+Power
 -----
+
+VDD and VSS are the block's M7 straps, 18 for each rail in run F, each 0.544 um wide and running from y = 1.07 to
+164.71. The chip feeds them from bumps on M7, which land through the pad via V9. The derivation is in the power grid
+note (Power grid).
+
+- Bump columns step 15 um from the die's vertical centre line (x = 63.99), VDD first to the west and VSS to the east,
+  then alternating. Bump rows step 30 um and are centred on the core, six rows from y = 7.89 to 157.89. Each rail has
+  24 bumps.
+- The two columns beside the centre line and the next two carry bundles of four straps at a 0.704 um step. The outer
+  columns have a single strap.
+- Eight straps of each rail continue the other rail's spine bundle toward the centre line, over the header macros.
+  No bump lands on them.
+
+.. list-table:: M7 straps, run F layout (x in um)
+   :header-rows: 1
+
+   * - Rail
+     - Under bump columns
+     - Over the header macros
+   * - VDD
+     - 26.24, bundle 55.17 to 57.82, bundle 85.18 to 87.84, 116.22
+     - 64.51 to 69.98
+   * - VSS
+     - 11.20, bundle 40.19 to 42.85, bundle 70.14 to 72.80, 101.25
+     - 57.98 to 63.46
+
+The chip's bump map must keep this plan over the block.
+
+The block's own static drop was taken by sign-off with ideal supplies at 60 points of each rail, one on each strap
+under a bump column in each bump row. The chip's drop up to those points adds to it, so the block's figure is its
+share of the chip's 2.5% budget.
+
+.. list-table:: Static IR drop and power, run F (workload, 0.7 V, TT)
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Left to the chip
+   * - Drop on VDD
+     - 14.8 mV (2.11%), at the header macro of bank 1
+     - 2.7 mV (0.39%)
+   * - Drop on VSS
+     - 15.0 mV (2.14%), at the header macro of bank 2
+     - 2.5 mV (0.36%)
+   * - Power of the sustained workload
+     - 61.15 mW, of which 52.71 mW in the eight memories
+     -
+
+The workload is the bench run ``workload`` (two messages per cycle, spread over the banks), with activity from a run
+without cell delays, so glitch power is left out. The drop figures are from the sign-off report and
+``build/signoff/ade/ir/``.
+
+Estimates
+---------
+
+The SRAM macros (``fakeram_256x64`` and ``fakeregfile_64x64``) come with abstract views only: a LEF, and one typical
+Liberty view that stands in for every corner with a 10% derate each way. The figures that rest on them are estimates:
+
+- every slack of a path through a memory. The port slacks above start or end at registers and clock gates next to
+  the pins and pass through no memory.
+- the power of the memories, and with it the workload power and the IR drop. Sign-off's power figure adds the
+  specification's estimate (3.5 mW for each 256x64 and 2.5 mW for each 64x64 macro, 24.0 mW in all) on top of each
+  memory's Liberty power (28.71 mW in all). The IR analysis charges each memory with both, 5.95 mW for an operand
+  macro and 7.22 mW for a header macro (run F).
+- DRC and LVS inside the memories. The GDS holds no layout in them, and sign-off took them as their LEF pins.
+
+Hand-off items
+--------------
 
 ``make handoff`` builds the views into ``build/handoff/`` from the final layout and then checks them (see below). It
 does not run the layout flow, so ``make final`` must have run before. It works on copies of the final files, taken
@@ -19,16 +312,16 @@ into ``build/handoff/inputs/``, and refuses a copy that the flow rewrote while i
 .. list-table::
    :header-rows: 1
 
-   * - View
+   * - Item
      - File
      - Contents
    * - Layout
      - ``ade.gds``
-     - The final GDS of the flow, unchanged
+     - The final GDS of the flow, unchanged. No shape on M8, M9, V7 or V8 (own check ``gds-layers``, run F).
    * - Abstract
      - ``ade.lef``
      - Macro ``ade`` of class BLOCK, the size of the die, 1648 signal pins, VDD and VSS as their M7 straps, and
-       obstructions over the whole die on M1 to M7
+       obstructions over the whole die on M1 to M7 only
    * - Timing, slow
      - ``ade_ss.lib``
      - Cell ``ade`` in library ``ade_ss`` (SS, 0.63 V, 100 C)
@@ -43,65 +336,14 @@ into ``build/handoff/inputs/``, and refuses a copy that the flow rewrote while i
      - Extracted RC of every routed net, one file for each corner
    * - Constraints
      - ``ade_func.sdc``, ``ade_shift.sdc``
-     - Function and scan shift mode, resolved against the routed clock tree
+     - Function and shift mode, resolved against the routed clock tree
+   * - Technology set-up
+     - ``platform/setup_m7.tcl``, with ``platform/check_m7.tcl``
+     - Derives the reduced platform from the chip's own installation of the kit (see below)
 
-Pins
-----
-
-Signal pins are 0.024 um wide and reach 0.084 um into the die from its edge. The obstructions cover the whole die on
-M1 to M7, so the chip's wires meet each pin at the edge and never cross the block. The east and west edges alternate
-M4 and M6 from pin to pin. Positions are in um from the lower left corner of the die.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Edge
-     - Layer
-     - Ports
-     - Order
-   * - West
-     - M4, M6
-     - ``msg0_*``, ``msg1_*`` (170)
-     - Port 0 upward from y = 83.39 and port 1 downward from y = 82.38, at a 0.144 um pitch. Each port runs
-       ``valid``, ``ready``, ``type``, ``frame``, ``slot``, ``gen``, ``operand``, with bit 0 first.
-   * - East
-     - M4, M6
-     - ``dsp0_*`` to ``dsp7_*``, ``core_credit[7:0]`` (1368)
-     - Core order from north to south, each core in its own eighth of the core height. From the top of its eighth a
-       core runs ``valid``, ``last``, ``data[0]`` to ``data[167]`` and then its credit bit (core 0 from y = 164.22 to
-       144.88).
-   * - North
-     - M5
-     - ``clk_core``, ``rst_core_n``, ``clk_cfg``, ``rst_cfg_n``, ``cfg_*`` (77)
-     - ``rst_core_n`` at x = 39.32 and ``clk_core`` at 40.28, west of the macro spine. The register port from x =
-       90.06 to 100.72 at a 0.144 um pitch: ``clk_cfg``, ``rst_cfg_n``, ``cfg_req``, ``cfg_write``, ``cfg_addr``,
-       ``cfg_wdata``, ``cfg_ack``, ``cfg_rdata``.
-   * - South
-     - M5
-     - ``scan_en``, ``scan_in[15:0]``, ``scan_out[15:0]`` (33)
-     - ``scan_en`` at x = 40.28, ``scan_in`` from 3.08 to 37.93, ``scan_out`` from 87.71 to 122.56, bit 0 first.
-
-Since the dispatch ports leave in core order, the chip must place the cores' channels in the same order along the east
-edge.
-
-Clocks and resets
------------------
-
-- ``clk_core`` (850 MHz) and ``clk_cfg`` (200 MHz) are asynchronous. Each drives its own tree inside the block, and the
-  timing views give that tree's insertion delay as a clock tree path of the clock pin. The chip's tree should reach
-  the block's clock pins early by that amount, so that the block's port registers line up with the chip's.
-- ``rst_core_n`` and ``rst_cfg_n`` are asynchronous and active low. Each enters a two-flop synchronizer in its own
-  domain and must be held low for at least 4 cycles of its own clock. The views give them setup arcs only, because
-  the block bounds their wire delay to one ``clk_core`` period and checks no hold on them.
-- ``scan_en`` has no arc in the timing views, since function mode holds it low. Scan shift runs at 100 MHz and is
-  timed flat, from the netlist, the parasitics and ``ade_shift.sdc``.
-
-Timing views
-------------
-
-Each view is written in a session of its own with only its corner's libraries loaded, from the routed database and
-the parasitics that the same session extracts. With both corners loaded, a fast view can take the slow corner's
-clock-to-output and hide hold misses at the chip. The constraints are the function mode's, without
+Each timing view is written in a session of its own with only its corner's libraries loaded, from the routed database
+and the parasitics that the same session extracts. With both corners loaded, a fast view can take the slow corner's
+clock-to-output and hide hold misses at the chip. The constraints are the function mode's without
 ``set_driving_cell``, because a driver on the clock port would be counted into every arc.
 
 The views contain:
@@ -109,81 +351,70 @@ The views contain:
 - setup and hold arcs of every timed input against its own clock, and the clock-to-output of every output
 - the clock tree path (insertion delay) of both clocks, their minimum period and minimum pulse width
 - pin capacitances, and the transition and capacitance limits of the outputs
-- the 5% derate on cells and wires, and the 10% derate on the SRAM macros, which are in force when the view is written
+- the 5% derate on cells and wires, and the 10% derate on the SRAM macros
 
 They leave out:
 
 - the driver of each input and the 4 fF load of each output, which the chip's own netlist supplies
 - the bounds between ``clk_core`` and ``clk_cfg``, because the writer drops exceptions with ``-to``. Every port's arcs
   refer to one clock only, so no port arc is affected.
-- scan shift mode, and the ``scan_en`` arcs
+- shift mode, and the ``scan_en`` arcs
 
-.. list-table:: Figures of the views
-   :header-rows: 1
-
-   * - Corner
-     - ``dsp0_valid`` clock-to-output, 4 fF (ps)
-     - ``clk_core`` insertion (ps)
-     - ``clk_core`` minimum period (ps)
-     - ``clk_cfg`` minimum period (ps)
-   * - SS
-     - 412.6
-     - 205 to 351
-     - 1021.1
-     - 345.7
-   * - FF
-     - 227.8
-     - 119 to 216
-     - 625.7
-     - 182.8
-
-The insertion delay spans the input slew of the table (0 to 298 ps) and rise and fall. The minimum period at SS is
-1176 ps less the block's worst setup slack (154.9 ps), so it already contains the 35 ps setup uncertainty. The SRAM
-macros have a typical view only, so every figure that passes through them is an estimate.
-
-Parasitics and constraints
---------------------------
-
-- The SPEF files come from the platform's extraction rules, one for each corner, written in the session that writes
-  that corner's view. ASAP7's rules hold a single RC model, so the two files carry the same values. They serve flat
-  timing of the block inside the chip, read with ``read_spef -path`` for the instance.
-- The SDC files are the committed constraints of each mode, read against the routed tree and written out in full.
-  The port delays refer to the register clock pin nearest the mean clock arrival (``-reference_pin``), so they apply
-  to flat timing with ``ade.v``. With the timing views, the chip's own constraints apply.
-
-Power
------
-
-VDD and VSS are the block's M7 straps, 7 for each rail, 0.544 um wide and running from y = 1.07 to 164.71. The chip
-feeds them from bumps on M7.
-
-- Bump columns step 15 um from the die's vertical centre line, VDD first to the west and VSS to the east, then
-  alternating. Bump rows step 30 um and are centred on the core, six rows on this die. Each rail has 24 bumps.
-- A bump lands on its strap through the pad via V9, which the reduced technology keeps with M7 as its bottom layer.
-- The two columns beside the centre line are bundles of four straps over the SRAM spine (VDD from x = 55.17 to 57.82,
-  VSS from x = 70.14 to 72.80). The single straps lie at x = 26.24, 86.21 and 116.22 (VDD) and 11.20, 41.22 and 101.25
-  (VSS), each 0.544 um wide.
-
-The chip's bump map must keep this plan over the block. The block's own drop adds to the chip's, and the block alone
-is over the limit (see above).
+The SPEF files come from the platform's extraction rules, written in the session that writes the view of that corner.
+ASAP7's rules hold a single RC model, so the two files carry the same values. They serve flat timing of the block
+inside the chip, read with ``read_spef -path`` for the instance. The SDC files are the committed constraints of each
+mode, read against the routed tree and written out in full. Their port delays refer to the register clock pin nearest
+the mean clock arrival (``-reference_pin``), so they apply to flat timing with ``ade.v`` and need no helper script.
+With the timing views, the chip's own constraints apply.
 
 Technology set-up
 -----------------
 
-``make platform`` runs ``platform/setup_m7.tcl``, which derives the reduced platform under ``build/platform/asap7_m7``
-from the installed kit. It removes M8, M9, V7 and V8, and every via and via rule with a shape on them, from the
-technology LEF, the RC settings, the routing tracks and the KLayout layer map and display file. M1 to M7 keep the
-kit's values. The pad via V9 is kept with M7 as its bottom layer. Every other file is linked from the kit unchanged.
-``make platform-check`` checks the rewritten files. The chip must be built on the same reduced platform, so that its
-LEF, RC and layer map agree with the block's.
+The chip must be built on the same reduced platform as the block, so that its technology LEF, RC settings and GDS layer
+map agree with the block's. ``platform/setup_m7.tcl`` derives that platform from an installed ASAP7 kit. It sources
+``platform/check_m7.tcl`` from its own directory and needs Tcl with tcllib's ``sha1`` package. Chip integration runs it
+against its own installation, where ``KIT_DIR`` is the ``platforms/asap7`` directory of OpenROAD-flow-scripts::
+
+    tclsh platform/setup_m7.tcl KIT_DIR OUT_DIR
+
+From the block's repository, ``make platform PLATFORM_KIT=KIT_DIR PLATFORM_DIR=OUT_DIR`` does the same, and
+``make platform-check`` with the same settings then fails on any rewritten file that still names a removed layer. The
+script writes ``OUT_DIR`` again only when its inputs have changed (stamp ``inputs.sha1``). It writes the files below
+and links every other file of the kit unchanged, so Liberty, cell LEFs, GDS and the DRC deck stay the kit's own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File in ``OUT_DIR``
+     - Change from the kit
+   * - ``lef/asap7_tech_1x_201209_m7.lef``
+     - The technology LEF without the layers V7, M8, V8 and M9, the vias ``VIA78`` and ``VIA89`` and the via rules
+       ``M8_M7`` and ``M9_M8``. The pad via ``VIA9Pad`` and its rule keep their shapes and take M7 as their bottom
+       layer in place of M9, and the rule is renamed ``Pad_M7``.
+   * - ``setRC.tcl``
+     - Without the via resistances of V7 and V8. The kit's file sets no wire RC for M8 or M9.
+   * - ``openRoad/make_tracks.tcl``
+     - Without the M8 and M9 tracks
+   * - ``KLayout/asap7.lyt``
+     - The GDS layer map without M8 and M9 (drawing, label, pin) and V7 and V8, and without the connections and symbols
+       that name them, including the connection of M9 through V9 to Pad. The base path and LEF file point into
+       ``OUT_DIR``.
+   * - ``KLayout/asap7.lyp``
+     - Without the 16 display entries of those layers
+   * - ``config.mk``
+     - Names the new technology LEF. The script stops if the kit's file no longer routes to M7.
+
+No other layer is removed, and M1 to M7 keep the kit's values. We compared the platform derived for run F with the
+installed kit, and it differs only as listed. The ``.lyt`` holds absolute paths into ``OUT_DIR``, so the platform must
+be derived where it is used rather than copied there.
 
 Check of the views
 ------------------
 
 ``make handoff-check`` holds the views to the final layout. It reads both timing views with OpenSTA's
-``read_liberty`` and fails on any fault, and also when it cannot run. The run on the current views gave:
+``read_liberty`` and fails on any fault, and also when it cannot run. The clean-checkout ``make signoff`` of run F gave:
 
-.. list-table::
+.. list-table:: Hand-off check, run F
    :header-rows: 1
 
    * - Check
@@ -197,10 +428,10 @@ Check of the views
      - pass
    * - ``abstract_pins``
      - every signal port a LEF pin with the layout's direction, layer, edge and shape, on its floorplan edge
-     - 1648 pins, pass
+     - 1648 pins (688 east M4, 680 east M6, 77 north M5, 33 south M5, 86 west M4, 84 west M6), pass
    * - ``abstract_supplies``
      - VDD and VSS as the layout's M7 straps
-     - 7 and 7, pass
+     - 18 and 18, pass
    * - ``liberty_read_ss``, ``liberty_read_ff``
      - each view read by OpenSTA
      - pass
@@ -209,14 +440,14 @@ Check of the views
      - 1648 ports, pass
    * - ``corners``
      - ``dsp0_valid`` clock-to-output larger at SS than at FF
-     - 412.6 ps against 227.8 ps, pass
+     - 411.7 ps against 227.5 ps, pass
 
-We also ran it once on bad inputs. An abstract with an added M8 obstruction failed ``abstract_layers`` ("shapes on
-M8"). A fast view written from the slow corner failed ``corners`` (412.6 ps at both). A missing fast view failed
-``liberty_read_ff`` and ``corners`` as unable to run.
+Before run F we ran the check once on bad inputs. An abstract with an added M8 obstruction failed ``abstract_layers``,
+a fast view written from the slow corner failed ``corners``, and a missing fast view failed ``liberty_read_ff`` and
+``corners`` as unable to run.
 
 Not checked here:
 
 - the GDS against the abstract, and the parasitics and constraints files beyond their being written
 - whether the chip's router reaches the pins through the block's obstructions, since there is no chip-level run yet
-- whether the port arcs contain the clock uncertainty, as the minimum period does
+- whether the port arcs contain the clock uncertainty

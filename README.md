@@ -28,7 +28,7 @@ Figures come from `make signoff` on a clean checkout of commit 37a8653, whose la
 | Clock `clk_cfg` | 5.0 ns, asynchronous | met in both modes | sign-off |
 | Messages per cycle, workload | at least 1.98 | 2.000 | bench `workload` |
 | Frames per cycle, workload | at least 0.495 | 0.500 | bench `workload` |
-| Latency, last operand to first beat | at most 13 cycles | 12 (10 for a lone operand) | bench `latency` |
+| Latency, last operand to first beat, counted as in the interface note | at most 13 | 12 for four operands two per cycle, 10 for a lone last operand | bench `latency` |
 | Size at first synthesis | about 48,000 planned | 37,609 instances (see the specification, Size) | synthesis |
 | SLVT share | at most 35% | 2.5% of 46,725 cells | own check `vt-mix` |
 | Starting utilization | 48% | 48% at the floorplan, 57% routed with taps | placed-design checks |
@@ -50,8 +50,9 @@ Figures come from `make signoff` on a clean checkout of commit 37a8653, whose la
 | Hand-off views (GDS, LEF abstract, Liberty at SS and FF, netlist, SPEF, SDC) | built by `make handoff` and checked against the layout |
 | ECO stage | **open**: no violation has called for one, and no ECO script exists yet |
 
-Signoff's `mutants` check leaves one survivor (a reset term of the
-reservation counter), which only an illegal one-edge reset can show.
+Signoff's `mutants` check leaves one survivor, mutant 101 of run F (the reset
+term in the clear of bank 2's pass-over count in the allocator), which only an
+illegal one-edge reset can show (design review, Mutant survivor).
 Timing and IR figures of paths through the SRAMs rest on their abstract,
 typical-only views and are estimates. Sign-off adds the specification's
 macro power (3.5 and 2.5 mW) to each memory's own Liberty power, so the
