@@ -162,6 +162,22 @@ $(FLOW_DIR)/reports/final.txt: $(RESULTS)/6_final.odb flow/report_stage.tcl
 $(FLOW_DIR)/reports/hold_buffers.txt: $(RESULTS)/6_final.odb flow/hold_buffers.tcl
 	$(run_hold_buffers)
 
+# PORT TIMING
+# The block's own worst slack at each group of ports, with sign-off's parasitics of
+# the slow and the fast corner, one corner in each session. Run it after sign-off.
+PORT_PARASITICS ?= $(SIGNOFF_DIR)/ade/parasitics
+
+.PHONY: port-timing
+port-timing:
+	$(call logged,for corner in SS FF; do \
+		if [ $$corner = SS ]; then libraries="$(call orfs_value,SLOW_LIB_FILES)"; \
+		else libraries="$(call orfs_value,FAST_LIB_FILES)"; fi; \
+		env PORT_CORNER=$$corner PORT_LIBS="$$libraries" \
+			PORT_LEFS="$(call orfs_value,TECH_LEF) $(call orfs_value,SC_LEF) $(call orfs_value,ADDITIONAL_LEFS)" \
+			PORT_DEF=$(FINAL_DIR)/ade.def PORT_SPEF=$(PORT_PARASITICS)/$$corner.spef PORT_SDC=$(SDC) \
+			openroad -threads 4 -exit -no_init -no_splash flow/report_ports.tcl || exit 1; done,$(FLOW_DIR)/reports/ports.txt)
+	@grep '^port' $(FLOW_DIR)/reports/ports.txt
+
 # PLACED DESIGN
 $(FLOW_DIR)/ade_placed.def $(FLOW_DIR)/ade_placed.v $(EQUIVALENCE_DIR)/netlist/ade_placed.v &: $(RESULTS)/3_place.odb flow/export.tcl
 	$(run_export)
@@ -205,13 +221,13 @@ include flow/handoff.mk
 
 # SIGN-OFF
 # Only the whole run signs off; the partial runs of CI print SIGNOFF PARTIAL. The
-# whole run applies the release bars, so every fault is planted and nothing may be
-# pending. SIGNOFF_FLAGS=--record writes its figures to runs/signoff.csv.
+# whole run applies the release bars, so every fault is planted, nothing may be
+# pending and the figures must agree with runs/signoff.csv. A release run cannot
+# write that record, so signoff-record is a whole run of its own that does.
 SIGNOFF_CONFIG := signoff/ade.toml
 SIGNOFF_DIR := $(BUILD)/signoff
-SIGNOFF_FLAGS ?=
 
-.PHONY: signoff-function signoff-early signoff-run signoff
+.PHONY: signoff-function signoff-early signoff-run signoff-record signoff
 signoff-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_DIR)/function
 
@@ -219,7 +235,10 @@ signoff-early: $(FLOW_DIR)/ade_placed.def
 	signoff run $(SIGNOFF_CONFIG) --early $<
 
 signoff-run: final
-	signoff run $(SIGNOFF_CONFIG) --release $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/ade
+	signoff run $(SIGNOFF_CONFIG) --release --out $(SIGNOFF_DIR)/ade
+
+signoff-record: final
+	signoff run $(SIGNOFF_CONFIG) --record --out $(SIGNOFF_DIR)/record
 
 signoff: signoff-run
 	$(MAKE) own-checks SIGNOFF_PARASITICS=$(SIGNOFF_DIR)/ade/parasitics

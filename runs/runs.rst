@@ -102,9 +102,23 @@ Area is the die area. Each run has its record beside this file.
      - 21,217
      - ``ir_drop.rst``, ``signoff_whole_2.txt``
 
+   * - G
+     - 3
+     - post-route repair, partial sign-off
+     - +166.1 (sign-off)
+     - 0
+     - +7.6 (sign-off)
+     - 0
+     - 0
+     - 21,217
+     - ``post_route_repair.rst``
+
 Run E is the layout of commit c1c7119: the same flow as run D with the pad
 via on M7 and the header memories 72 nm from the operand memories. It failed
 only the static IR drop (4.38% VDD, 4.54% VSS against 2.5%). Run F is the
 layout of commit 2472e26, with the power grid of the IR record. It gave
 SIGNOFF PASS, with 2.11% VDD and 2.14% VSS of drop. Hold slack at the fast
-corner fell from +4.9 to +1.7 ps with the new grid.
+corner fell from +4.9 to +1.7 ps with the new grid (cause in
+``post_route_repair.rst``). Run G is the layout of commit 5b6c7a3, the first
+with the post-route repair, timed by sign-off's parasitics, slack, electrical
+and clocks checks only.
