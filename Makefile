@@ -234,10 +234,11 @@ signoff-function:
 signoff-early: $(FLOW_DIR)/ade_placed.def
 	signoff run $(SIGNOFF_CONFIG) --early $<
 
-signoff-run: final
+# The placed DEF is built too, since a planted fault checks the floorplan targets on it.
+signoff-run: final $(FLOW_DIR)/ade_placed.def
 	signoff run $(SIGNOFF_CONFIG) --release --out $(SIGNOFF_DIR)/ade
 
-signoff-record: final
+signoff-record: final $(FLOW_DIR)/ade_placed.def
 	signoff run $(SIGNOFF_CONFIG) --record --out $(SIGNOFF_DIR)/record
 
 signoff: signoff-run
