@@ -3,7 +3,10 @@ Chip integration
 
 Each cluster of the chip holds one Treviso-ADE engine, placed as the hardened block ``ade``. The block is 127.98 um wide
 and 165.78 um tall, uses M1 to M7 of the reduced ASAP7 stack and leaves no routing space over it. The layout handed
-over is that of run F (layout of commit 2472e26, SIGNOFF PASS). Every figure below names the run that made it.
+over is that of release 1.0 (run I, ``make signoff`` on a clean checkout of commit f72b699, SIGNOFF PASS under the
+release bars). Its DEF and netlist are the same files as those of run H (clean checkout of commit 49b9179), the whole
+sign-off run whose figures are recorded. Every figure below names the run that made it. Runs F and H share the
+floorplan, pins, power grid and clock trees. Run H adds the 67 hold buffers of the post-route repair.
 
 Pins
 ----
@@ -11,9 +14,9 @@ Pins
 The obstructions of the abstract cover the whole die on M1 to M7, so the chip's wires meet each pin at the edge and
 never cross the block. The east and west edges alternate M4 and M6 from pin to pin. M4 and M5 pins are 0.024 um wide
 and reach 0.084 um into the die, M6 pins are 0.032 um wide and reach 0.070 um. Positions are pin centres in um from the
-lower left corner of the die, read from the DEF of run F.
+lower left corner of the die, read from the DEF of run H.
 
-.. list-table:: Signal pins, run F layout
+.. list-table:: Signal pins, run H layout
    :header-rows: 1
 
    * - Edge
@@ -45,7 +48,7 @@ The dispatch ports leave in core order, so the chip must run the cores' channels
 order, core 0 at the north end. Each channel takes its ``dspN_*`` pins and its ``core_credit[N]`` pin within its own
 span.
 
-.. list-table:: East-edge spans, run F layout
+.. list-table:: East-edge spans, run H layout
    :header-rows: 1
 
    * - Core
@@ -95,7 +98,7 @@ chip's registers on the other side of the ports, by the insertion delay below. I
 two pins are sinks with that insertion delay, not plain register pins, and the balance must be checked at both
 corners because the insertion differs by more than 100 ps between them.
 
-.. list-table:: Clock arrival at the port registers, run F, both modes
+.. list-table:: Clock arrival at the port registers, run H, both modes
    :header-rows: 1
 
    * - Clock
@@ -142,12 +145,12 @@ The budgets are those of ``constraints/ade_func.sdc`` (see Timing constraints, P
 chip may use outside the block, counted from the mean clock arrival above. Minimum delays are 0 ps, inputs are driven
 by ``BUFx4_ASAP7_75t_R`` and outputs drive 4 fF.
 
-The slacks below are the block's own, at the registers next to each group of ports. We took them in a timing session
-(OpenROAD, 4 threads) on run F's routed database with the sign-off libraries and parasitics of each corner and
-``constraints/ade_func.sdc``, as the worst path from each group of inputs and to each group of outputs. They agree with
-the per-endpoint slacks that sign-off wrote for run F.
+The slacks below are the block's own, at the registers next to each group of ports. ``make port-timing`` takes them
+from the final DEF with the libraries of one corner in each OpenROAD session, sign-off's parasitics of that corner and
+``constraints/ade_func.sdc``, as the worst path from each group of inputs and to each group of outputs
+(``flow/report_ports.tcl``). The figures are those of run H's parasitics.
 
-.. list-table:: Port slack in function mode, run F (ps)
+.. list-table:: Port slack in function mode, run H (ps)
    :header-rows: 1
 
    * - Ports
@@ -158,51 +161,51 @@ the per-endpoint slacks that sign-off wrote for run F.
      - Hold, FF
    * - ``msg0_*``, ``msg1_*`` in
      - 470
-     - 260.9
+     - 261.1
      - 467.6
-     - 59.4
+     - 59.6
      - 12.1
    * - ``msg0_ready``, ``msg1_ready``
      - 470
-     - 457.1
+     - 456.9
      - 556.9
-     - 132.9
+     - 132.7
      - 56.4
    * - ``core_credit``
      - 530
-     - 395.9
-     - 500.0
-     - 27.1
-     - 1.7
+     - 391.7
+     - 497.1
+     - 28.1
+     - 8.5
    * - ``dsp*``
      - 590
-     - 321.9
+     - 321.7
      - 446.8
-     - 121.3
+     - 121.1
      - 53.3
    * - ``cfg_req``, ``cfg_write``, ``cfg_addr``, ``cfg_wdata``
      - 2000
-     - 2767.2
-     - 2864.6
-     - 26.2
-     - 5.4
+     - 2767.0
+     - 2864.5
+     - 29.7
+     - 9.2
    * - ``cfg_ack``, ``cfg_rdata``
      - 2000
      - 2759.8
      - 2872.2
-     - 104.5
-     - 46.2
+     - 104.4
+     - 46.3
    * - ``scan_in``
      - 470.4, chain 15 2000
-     - 352.7
+     - 352.9
      - 519.0
-     - 19.4
+     - 38.7
      - 12.3
    * - ``scan_out``
      - 470.4, chain 15 2000
-     - 317.0
+     - 316.8
      - 482.1
-     - 152.6
+     - 152.4
      - 70.8
    * - ``rst_core_n``, ``rst_cfg_n``
      - bounded to 1176
@@ -211,13 +214,13 @@ the per-endpoint slacks that sign-off wrote for run F.
      - not checked
      - not checked
 
-The worst setup at SS is ``msg0_valid`` into the clock gate of the ingress head entry. The worst hold is
-``core_credit[7]`` into the allocator's ``credit_return[7]``, 1.7 ps at FF, and the worst hold inside the block is
-1.8 ps at FF, at the scan input of a flop (run F). Chip-level flat timing reads hold inside a block a few ps worse than
-the block alone, so run F leaves no hold margin for it. The chip's flat run should expect hold misses at
-``core_credit``, possibly at ``cfg_wdata`` (5.4 ps), and inside the block. At the input ports the chip can add delay on
-its own side of the pin, since the budgets assume a minimum input delay of 0 ps. The internal paths can only be fixed
-in the block.
+The worst setup at SS is ``msg0_valid`` into the clock gate of the ingress head entry. The worst hold at a port is
+``core_credit[3]`` into the allocator's ``credit_return[3]``, 8.5 ps at FF, and the worst hold inside the block is
+7.6 ps at FF, on a scan link in bank 2's operand store (sign-off, run H). The post-route repair holds every end to at
+least the flow's hold margin of 5 ps at sign-off, so that chip-level flat timing, which reads hold inside a block a few
+ps worse than the block alone, keeps a margin. A hold miss in the chip's flat run at an input port can be mended with
+delay on the chip's side of the pin, since the budgets assume a minimum input delay of 0 ps. An internal path can only
+be mended in the block.
 
 Modes and scan shift
 --------------------
@@ -226,10 +229,10 @@ Modes and scan shift
 - Shift mode (``constraints/ade_shift.sdc``) holds ``scan_en`` high and runs both clocks at 10000 ps (100 MHz). Every
   port takes 40% of that period (4000 ps) on the clock of the registers behind it: the message, credit, dispatch and
   chain 0 to 14 ports on ``clk_core``, the register port and chain 15 on ``clk_cfg``.
-- The 16 chains hold 79 to 805 flops each (own check ``scan-shift``, run F). No chain mixes the clocks, and the chip
+- The 16 chains hold 79 to 805 flops each (own check ``scan-shift``, run I). No chain mixes the clocks, and the chip
   must keep ``scan_in[15]`` and ``scan_out[15]`` on ``clk_cfg``.
 - The timing views are written from function mode and have no ``scan_en`` arc. Scan shift is therefore timed flat at
-  the chip, from ``ade.v``, the parasitics and ``ade_shift.sdc``. Run F had 961.1 ps of setup slack at SS and 1.7 ps
+  the chip, from ``ade.v``, the parasitics and ``ade_shift.sdc``. Run H had 961.6 ps of setup slack at SS and 7.6 ps
   of hold slack at FF in shift mode.
 - Both modes hold ``scan_en`` constant, so neither times a change of ``scan_en``. The chip's own test timing must
   cover it.
@@ -237,7 +240,7 @@ Modes and scan shift
 Power
 -----
 
-VDD and VSS are the block's M7 straps, 18 for each rail in run F, each 0.544 um wide and running from y = 1.07 to
+VDD and VSS are the block's M7 straps, 18 for each rail in run H, each 0.544 um wide and running from y = 1.07 to
 164.71. The chip feeds them from bumps on M7, which land through the pad via V9. The derivation is in the power grid
 note (Power grid).
 
@@ -249,7 +252,7 @@ note (Power grid).
 - Eight straps of each rail continue the other rail's spine bundle toward the centre line, over the header macros.
   No bump lands on them.
 
-.. list-table:: M7 straps, run F layout (x in um)
+.. list-table:: M7 straps, run H layout (x in um)
    :header-rows: 1
 
    * - Rail
@@ -268,7 +271,7 @@ The block's own static drop was taken by sign-off with ideal supplies at 60 poin
 under a bump column in each bump row. The chip's drop up to those points adds to it, so the block's figure is its
 share of the chip's 2.5% budget.
 
-.. list-table:: Static IR drop and power, run F (workload, 0.7 V, TT)
+.. list-table:: Static IR drop and power, run H (workload, 0.7 V, TT)
    :header-rows: 1
 
    * - Figure
@@ -299,7 +302,7 @@ Liberty view that stands in for every corner with a 10% derate each way. The fig
 - the power of the memories, and with it the workload power and the IR drop. Sign-off's power figure adds the
   specification's estimate (3.5 mW for each 256x64 and 2.5 mW for each 64x64 macro, 24.0 mW in all) on top of each
   memory's Liberty power (28.71 mW in all). The IR analysis charges each memory with both, 5.95 mW for an operand
-  macro and 7.22 mW for a header macro (run F).
+  macro and 7.22 mW for a header macro (run H).
 - DRC and LVS inside the memories. The GDS holds no layout in them, and sign-off took them as their LEF pins.
 
 Hand-off items
@@ -317,7 +320,7 @@ into ``build/handoff/inputs/``, and refuses a copy that the flow rewrote while i
      - Contents
    * - Layout
      - ``ade.gds``
-     - The final GDS of the flow, unchanged. No shape on M8, M9, V7 or V8 (own check ``gds-layers``, run F).
+     - The final GDS of the flow, unchanged. No shape on M8, M9, V7 or V8 (own check ``gds-layers``, run I).
    * - Abstract
      - ``ade.lef``
      - Macro ``ade`` of class BLOCK, the size of the die, 1648 signal pins, VDD and VSS as their M7 straps, and
@@ -404,17 +407,17 @@ and links every other file of the kit unchanged, so Liberty, cell LEFs, GDS and 
    * - ``config.mk``
      - Names the new technology LEF. The script stops if the kit's file no longer routes to M7.
 
-No other layer is removed, and M1 to M7 keep the kit's values. We compared the platform derived for run F with the
-installed kit, and it differs only as listed. The ``.lyt`` holds absolute paths into ``OUT_DIR``, so the platform must
+No other layer is removed, and M1 to M7 keep the kit's values. We compared the derived platform with the installed
+kit, and it differs only as listed. The ``.lyt`` holds absolute paths into ``OUT_DIR``, so the platform must
 be derived where it is used rather than copied there.
 
 Check of the views
 ------------------
 
 ``make handoff-check`` holds the views to the final layout. It reads both timing views with OpenSTA's
-``read_liberty`` and fails on any fault, and also when it cannot run. The clean-checkout ``make signoff`` of run F gave:
+``read_liberty`` and fails on any fault, and also when it cannot run. The clean-checkout ``make signoff`` of run I gave:
 
-.. list-table:: Hand-off check, run F
+.. list-table:: Hand-off check, run I
    :header-rows: 1
 
    * - Check
@@ -442,7 +445,7 @@ Check of the views
      - ``dsp0_valid`` clock-to-output larger at SS than at FF
      - 411.7 ps against 227.5 ps, pass
 
-Before run F we ran the check once on bad inputs. An abstract with an added M8 obstruction failed ``abstract_layers``,
+Before run F the check was run once on bad inputs. An abstract with an added M8 obstruction failed ``abstract_layers``,
 a fast view written from the slow corner failed ``corners``, and a missing fast view failed ``liberty_read_ff`` and
 ``corners`` as unable to run.
 

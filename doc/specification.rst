@@ -48,6 +48,9 @@ Targets
        (planned at 48,000; see Size)
    * - Utilization
      - 48% at the floorplan
+   * - Hold margin
+     - At least 5 ps of hold slack at FF in both modes at sign-off, since the
+       chip's flat timing reads hold inside the block a few ps worse
    * - Power grid
      - Static IR drop at most 2.5% per rail, fed from bumps on M7 at a 30 um
        pitch. Macro power for the analysis is 3.5 mW per 256x64 and 2.5 mW per
@@ -309,6 +312,21 @@ the VSS columns offset 15 um from VDD and a bump row within 15 um of the north
 and south edges. The macros' power pins on M4 are strapped from M5. M7
 straps are wide over the spine and along the north and south edges, where the
 operand macros draw most. The grid is described in the power grid note.
+
+Timing closure
+--------------
+
+Setup and hold are repaired at both corners after placement, after the clock
+tree and after global routing, with margins of 10 ps for setup and 5 ps for
+hold. A link between neighbouring scan flops has about 19 ps of hold slack at
+FF before skew, and a margin of 15 ps buffered nearly every link.
+Those repairs run on estimated wires, and detailed routing moves hold at the
+worst ends by up to 3 ps. A last repair therefore runs on the extracted routed
+wires, in rounds that route only what changed. It aims at 9 ps of hold at FF:
+the 5 ps margin, up to 2.9 ps by which the flow's extraction reads
+near-critical ends better than sign-off's, and 0.7 ps for the input drivers
+when both corners are loaded. The run record of the post-route repair gives
+the measurements.
 
 Verification
 ------------

@@ -113,6 +113,28 @@ Area is the die area. Each run has its record beside this file.
      - 21,217
      - ``post_route_repair.rst``
 
+   * - H
+     - 3
+     - whole sign-off, record written
+     - +166.1 (sign-off)
+     - 0
+     - +7.6 (sign-off)
+     - 0
+     - 0
+     - 21,217
+     - ``signoff_record.txt``
+
+   * - I
+     - 3
+     - release 1.0, whole sign-off with the release bars
+     - +166.1 (sign-off)
+     - 0
+     - +7.6 (sign-off)
+     - 0
+     - 0
+     - 21,217
+     - ``make_signoff_release.txt``
+
 Run E is the layout of commit c1c7119: the same flow as run D with the pad
 via on M7 and the header memories 72 nm from the operand memories. It failed
 only the static IR drop (4.38% VDD, 4.54% VSS against 2.5%). Run F is the
@@ -121,4 +143,11 @@ SIGNOFF PASS, with 2.11% VDD and 2.14% VSS of drop. Hold slack at the fast
 corner fell from +4.9 to +1.7 ps with the new grid (cause in
 ``post_route_repair.rst``). Run G is the layout of commit 5b6c7a3, the first
 with the post-route repair, timed by sign-off's parasitics, slack, electrical
-and clocks checks only.
+and clocks checks only. Run H is a whole sign-off run with ``--record`` on a
+clean checkout of commit 49b9179, whose DEF and netlist are the same files as
+run G's. It wrote ``signoff.csv``. Run I is ``make signoff`` on a clean
+checkout of commit f72b699: the flow, the whole sign-off under the
+release bars with the eight project faults planted, the own checks and the
+hand-off views. A first attempt on commit ad08f6a failed only the faults
+check, because ``make signoff`` built no placed DEF for the floorplan fault to
+damage. Commit f72b699 builds it.
