@@ -131,7 +131,7 @@ second reading of the plan. Latencies are counted as in the interface note
 Mutant survivor
 ---------------
 
-Sign-off's ``mutants`` check of run F leaves one survivor. Mutant 101 ties the
+Sign-off's ``mutants`` check leaves one survivor, in runs F and I alike. Mutant 101 ties the
 ``reset`` term of ``reset || !ready_valid[b][0]`` to 0 in the clear of
 ``pass_count[2]``, the pass-over count of bank 2 in ``dispatch_allocator`` (the
 report names the reset net by its alias ``g_bank[0].u_bank.u_assembler.reset``).
