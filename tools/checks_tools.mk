@@ -4,8 +4,8 @@
 scan-shift:
 	@tools/scan_shift.sh final $(CHECKED_NETLIST) $(SCAN_CHAINS)
 
-scan-shift-placed:
-	@tools/scan_shift.sh placed $(FLOW_DIR)/ade_placed.v $(SCAN_CHAINS)
+scan-shift-placed: $(FLOW_DIR)/scan_chains_placed.txt
+	@tools/scan_shift.sh placed $(FLOW_DIR)/ade_placed.v $(FLOW_DIR)/scan_chains_placed.txt
 
 four-state-rtl:
 	@tools/four_state_reset.sh rtl rtl $(RTL)

@@ -18,8 +18,13 @@ endef
 # The router runs OpenROAD-flow-scripts with the design's own configuration. The flow's
 # make is told that the results of earlier stages are up to date, since the stamps of
 # this Makefile decide what is redone.
+# The router's hold repair pads ends that already meet the margin as well. Each
+# repair from the tree on mends only the ends under the margin, and the post-route
+# stage takes the rest.
+REPAIR_HOLD_ARGS := -hold_missed_only
+
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-	DESIGN_CONFIG=$(abspath flow/config.mk) \
+	DESIGN_CONFIG=$(abspath flow/config.mk) REPAIR_HOLD_ARGS='$(REPAIR_HOLD_ARGS)' \
 	OPENROAD_EXE=$(LAYPNR) YOSYS_EXE=$(YOSYS) NUM_CORES=$(TOOL_THREADS) \
 	WORK_HOME=$(ORFS_HOME) PLATFORM_DIR=$(PLATFORM_DIR) \
 	SYNTH_NETLIST_FILES=$(abspath $(SYNTH_DIR)/ade_synth.v) SDC_FILE=$(abspath $(SDC)) \
@@ -94,9 +99,7 @@ endef
 # the flow's fill stage, which adds nothing on this platform. The DEF and netlist are
 # written from the final database, and the GDS is the one that the flow streamed from
 # the same database's DEF.
-# The router's hold repair also pads ends that already meet the margin. On the routed
-# layout only the ends under the margin are repaired.
-ECO_HOLD_ARGS := -hold_missed_only
+ECO_HOLD_ARGS := $(REPAIR_HOLD_ARGS)
 ORFS_KEEP_ECO = $(ORFS_KEEP_ROUTE) $(foreach file,6_1_fill.odb 6_1_fill.sdc,-o $(RESULTS)/$(file))
 
 define run_final
