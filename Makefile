@@ -29,8 +29,9 @@ FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4*
 
 FLOORPLAN_SCRIPTS := $(addprefix flow/,floorplan.tcl pins.tcl scan_swap.tcl macros.tcl \
 	tapcell.tcl pdn.tcl supply_check.tcl) $(wildcard flow/bump_sources.*)
-PLACE_SCRIPTS := $(addprefix flow/,constraints_check.tcl supply_check.tcl scan_stitch.tcl)
-CTS_SCRIPTS := $(addprefix flow/,cts_prepare.tcl cts.tcl)
+PLACE_SCRIPTS := $(addprefix flow/,constraints_check.tcl supply_check.tcl global_place_post.tcl \
+	scan_stitch.tcl spare_cells.tcl)
+CTS_SCRIPTS := $(addprefix flow/,cts_prepare.tcl cts.tcl scan_restitch.tcl)
 
 # A stage's stamp holds flow/config.mk only up to the heading of the first later
 # section, so that settings of later stages do not redo it.
@@ -100,7 +101,7 @@ $(RESULTS)/4_cts.odb: $(STAMP_DIR)/cts.sum
 grt: $(RESULTS)/5_1_grt.odb
 
 $(STAMP_DIR)/grt.sum: $(RESULTS)/4_cts.odb FORCE
-	$(call stamp,$(STAMP_DIR)/cts.sum,$(call config_before,POST-ROUTE REPAIR))
+	$(call stamp,$(STAMP_DIR)/cts.sum flow/grt_prepare.tcl,$(call config_before,POST-ROUTE REPAIR))
 
 $(RESULTS)/5_1_grt.odb: $(STAMP_DIR)/grt.sum
 	$(run_global_route)
@@ -133,9 +134,13 @@ $(FINAL_DIR)/ade.png: $(FINAL_DIR)/ade.def flow/picture.tcl
 		PICTURE_LEFS="$(call orfs_value,TECH_LEF) $(call orfs_value,SC_LEF) $(call orfs_value,ADDITIONAL_LEFS)" \
 		PICTURE_DEF=$< PICTURE=$@ openroad -exit -no_init -no_splash flow/picture.tcl,$(FLOW_DIR)/logs/final_picture.log)
 
-# Chain order as stitched in placement, for the scan shift simulation
-$(FLOW_DIR)/scan_chains.txt: $(RESULTS)/3_place.odb
+# Chain order for the scan shift simulation, as stitched in placement and again
+# along the tree
+$(FLOW_DIR)/scan_chains_placed.txt: $(RESULTS)/3_place.odb
 	cp $(RESULTS)/scan_chains.txt $@
+
+$(FLOW_DIR)/scan_chains.txt: $(RESULTS)/4_cts.odb
+	cp $(RESULTS)/scan_chains_tree.txt $@
 
 # STAGE REPORTS
 # Setup and hold at both corners in both modes, with the constraints as sign-off

@@ -47,8 +47,9 @@ export MAX_ROUTING_LAYER = M7
 # PLACEMENT
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(DESIGN_DIR)/constraints_check.tcl
 export POST_DETAIL_PLACE_TCL = $(DESIGN_DIR)/supply_check.tcl
-# The chains are stitched by place once the first timing-driven placement has run.
-export POST_GLOBAL_PLACE_TCL = $(DESIGN_DIR)/scan_stitch.tcl
+# The chains are stitched by place once the first timing-driven placement has run,
+# and the spare cells are placed after them.
+export POST_GLOBAL_PLACE_TCL = $(DESIGN_DIR)/global_place_post.tcl
 
 # TIMING REPAIR
 # Both corners are repaired. At the fast corner a link between neighbouring scan
@@ -67,12 +68,29 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(DESIGN_DIR)/cts.tcl
 # The flow unsets SDC_FILE before this stage, so the constraints reach cts.tcl under a name of their own.
 export FLOW_SDC_FILE = $(SDC_FILE)
+# The chains are stitched again along the built tree, ahead of the repair.
+export SCAN_RESTITCH_TCL = $(DESIGN_DIR)/scan_restitch.tcl
+# The header memories take their write data straight from registers and need 50 ps
+# of hold, and their inputs have over 400 ps of setup at the slow corner. Their
+# clock is taken from the net of the tree that comes nearest to 60 ps before their
+# registers at the slow corner.
+export SRAM_CLOCK_ADVANCE = fakeregfile_64x64 60
+# From the tree on, setup is repaired towards the closure target at the slow
+# corner. Routing gains setup over the estimates, so the repairs on estimated wires
+# aim lower than the post-route one.
+export CLOSURE_SETUP_MARGIN = 120
+
+# GLOBAL ROUTE
+export PRE_GLOBAL_ROUTE_TCL = $(DESIGN_DIR)/grt_prepare.tcl
 
 # POST-ROUTE REPAIR
 # The repair on the routed layout aims at the hold margin above plus the gap between
 # the flow's extraction and sign-off's. At the fast corner the flow read the ends
 # within 8 ps of hold up to 2.9 ps better than sign-off (run F), and a session with
-# both corners loaded reads the input drivers up to 0.7 ps better again.
+# both corners loaded counts the port budgets from a register about 1 ps off the
+# fast corner's mean.
 export ECO_HOLD_MARGIN = 9
-export ECO_SETUP_MARGIN = 10
+# The post-route repair aims at the 150 ps target at the slow corner plus the 12 ps
+# by which the flow read setup worse than sign-off in release 1.0.
+export ECO_SETUP_MARGIN = 162
 export ECO_ROUNDS = 3

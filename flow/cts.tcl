@@ -46,6 +46,7 @@ proc late_arrival {pin} {
 # Each macro gets a strong buffer of its own beside its clock pins. The buffer is
 # hung on the net, on the way from the root to the nearest leaf buffer, at which
 # the macro's edge comes closest to that of the leaf's registers at the slow corner.
+set ::sram_clock_advance [dict create {*}$::env(SRAM_CLOCK_ADVANCE)]
 set pins_by_macro [dict create]
 foreach entry $::sram_clock_pins {
     lassign $entry inst_name pin_name net_name
@@ -111,22 +112,29 @@ dict for {inst_name pins} $pins_by_macro {
     $buffer setLocation $x $pin_y
     $buffer setPlacementStatus PLACED
 
+    # A memory listed with an advance is clocked that much before its registers.
+    set advance 0.0
+    if {[dict exists $::sram_clock_advance [[$macro getMaster] getName]]} {
+        set advance [dict get $::sram_clock_advance [[$macro getMaster] getName]]
+    }
     set chosen ""
+    set gaps {}
     set macro_pin "$inst_name/[lindex $pins 0 0]"
     foreach candidate $candidates {
         [$buffer findITerm A] disconnect
         [$buffer findITerm A] connect $candidate
         estimate_parasitics -placement
         set gap [expr {[late_arrival $macro_pin] - $target}]
-        if {$chosen eq "" || abs($gap) < abs($chosen_gap)} {
+        lappend gaps [format "%s %.1f" [$candidate getName] $gap]
+        if {$chosen eq "" || abs($gap + $advance) < abs($chosen_gap + $advance)} {
             set chosen $candidate
             set chosen_gap $gap
         }
     }
     [$buffer findITerm A] disconnect
     [$buffer findITerm A] connect $chosen
-    utl::info FLW 982 [format "Macro %s hangs on %s, %.1f ps from the registers of %s." \
-        $inst_name [$chosen getName] $chosen_gap [$nearest getName]]
+    utl::info FLW 982 [format "Macro %s hangs on %s, %.1f ps from the registers of %s (%s)." \
+        $inst_name [$chosen getName] $chosen_gap [$nearest getName] [join $gaps ", "]]
     incr index
 }
 
@@ -150,6 +158,9 @@ foreach clock [all_clocks] {
     }
 }
 
+# SCAN CHAINS ALONG THE TREE
+source $::env(SCAN_RESTITCH_TCL)
+
 # CONSTRAINTS AGAINST THE TREE
 # Port delays count from the mean clock arrival at the registers, which the
 # constraints find once the tree is built.
@@ -162,8 +173,42 @@ set_propagated_clock [all_clocks]
 # their hold repair. Sign-off holds scan_en by mode.
 unset_case_analysis [get_ports scan_en]
 
+# HOLD ENDS BEFORE REPAIR
+# Ends under the hold margin, by kind, at the fast corner
+set census [dict create "scan link" {} "SRAM input" {} "function path" {}]
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+        set pins {}
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isInputSignal] && ![$iterm isClocked] && [$iterm getNet] ne "NULL"} {
+                lappend pins [list "SRAM input" "[$inst getName]/[[$iterm getMTerm] getName]"]
+            }
+        }
+    } elseif {[string match SDFH* [$master getName]]} {
+        set pins [list [list "scan link" "[$inst getName]/SI"] [list "function path" "[$inst getName]/D"] \
+            [list "function path" "[$inst getName]/SE"]]
+    } else {
+        continue
+    }
+    foreach entry $pins {
+        lassign $entry kind name
+        set slack [get_property [get_pins $name] slack_min]
+        if {$slack ne "" && $slack < $::env(HOLD_SLACK_MARGIN)} {
+            dict lappend census $kind [list $slack $name]
+        }
+    }
+}
+dict for {kind ends} $census {
+    set worst [lrange [lsort -real -index 0 $ends] 0 2]
+    utl::info FLW 985 [format "Before repair, %d %s ends under the hold margin, worst %s." \
+        [llength $ends] $kind [join [lmap end $worst {format "%.1f ps at %s" {*}$end}] ", "]]
+}
+
 # REPAIR
+# From the tree on, setup is repaired to the closure margin.
+set ::env(SETUP_SLACK_MARGIN) $::env(CLOSURE_SETUP_MARGIN)
 estimate_parasitics -placement
-repair_timing_helper
+repair_timing_helper {*}$::env(REPAIR_HOLD_ARGS)
 detailed_placement
 check_placement -verbose

@@ -22,10 +22,16 @@ set setup_margin $::env(ECO_SETUP_MARGIN)
 # scan_en is left free, so the function constraints time every scan link too. The
 # shift mode differs only in its periods and port budgets, and its port hold bounds
 # are the same as in function, so one repair serves both modes.
-set ::clock_tree_built 1
-source $::env(ECO_SDC)
-set_propagated_clock [all_clocks]
-unset_case_analysis [get_ports scan_en]
+# The port budgets count from the register nearest the mean clock arrival, which the
+# constraints pick by the wires that are loaded. They are read again after each
+# extraction, since a register picked on estimated wires can stand several ps late
+# at the fast corner and hide hold misses at the inputs.
+proc read_constraints {} {
+    set ::clock_tree_built 1
+    source $::env(ECO_SDC)
+    set_propagated_clock [all_clocks]
+    unset_case_analysis [get_ports scan_en]
+}
 
 # PARASITICS
 # The routed wires are extracted once a round, and the file is read for each corner.
@@ -34,6 +40,7 @@ proc read_routed_parasitics {name} {
     write_spef $::work/$name.spef
     read_spef -corner slow $::work/$name.spef
     read_spef -corner fast $::work/$name.spef
+    read_constraints
 }
 
 proc worst_slack {delay corner} {
