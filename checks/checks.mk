@@ -10,6 +10,8 @@ CHECKED_GDS ?= $(FINAL_DIR)/ade.gds
 CHECKED_PLACED_DEF ?= $(FLOW_DIR)/ade_placed.def
 SCAN_CHAINS ?= $(FLOW_DIR)/scan_chains.txt
 SIGNOFF_PARASITICS ?= $(BUILD)/signoff/ade/parasitics
+SIGNOFF_OUT ?= $(BUILD)/signoff/ade
+CHECKED_SYNTH_NETLIST ?= $(SYNTH_DIR)/ade_synth.v
 STOCK_LAYER_MAP := $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt
 
 include tools/checks_tools.mk
@@ -52,8 +54,26 @@ floorplan-targets-check:
 		CHECK_CONFIG=flow/config.mk CHECK_SYNTH_COUNTS=$(SYNTH_DIR)/ade_synth_counts.txt \
 		timeout 1800 openroad -exit -no_init -no_splash -threads $(CHECK_THREADS) checks/floorplan_targets.tcl)
 
+.PHONY: spare-cells
+spare-cells:
+	$(call run_check,spare_cells,env CHECK_LEFS="$(check_lefs)" CHECK_DEF=$(CHECKED_DEF) \
+		timeout 1800 openroad -exit -no_init -no_splash -threads $(CHECK_THREADS) checks/spare_cells.tcl)
+
+# WORKLOAD POWER BY GROUP
+# This is a report and not a check. It passes whenever it runs through, and fails only
+# on an input that is missing or does not fit the layout. It reads the power and the
+# activity of the sign-off run in SIGNOFF_OUT, which must have judged CHECKED_DEF.
+.PHONY: power-groups
+power-groups:
+	$(call run_check,power_groups,env CHECK_LEFS="$(check_lefs)" CHECK_DEF=$(CHECKED_DEF) \
+		CHECK_LIBS="$(call orfs_value,SLOW_LIB_FILES)" CHECK_SDC=$(SDC) \
+		CHECK_SYNTH_NETLIST=$(CHECKED_SYNTH_NETLIST) CHECK_SIGNOFF_OUT=$(SIGNOFF_OUT) \
+		CHECK_POWER_LIMITS=signoff/ade.limits.toml \
+		timeout 1800 openroad -exit -no_init -no_splash -threads 4 flow/power_groups.tcl)
+	@sed -n '/^group /,/^$$/p' $(CHECKS_DIR)/power_groups.log
+
 # ALL CHECKS
-OWN_CHECKS := scan-shift four-state-rtl four-state-synth four-state-final vt-mix gds-layers clock-tree
+OWN_CHECKS := scan-shift four-state-rtl four-state-synth four-state-final vt-mix gds-layers clock-tree spare-cells
 
 own-checks:
 	@mkdir -p $(CHECKS_DIR)
