@@ -122,6 +122,8 @@ define run_final
 		ECO_SETUP_MARGIN=$(call orfs_value,ECO_SETUP_MARGIN) \
 		ECO_ROUNDS=$(call orfs_value,ECO_ROUNDS) \
 		ECO_HOLD_ARGS='$(ECO_HOLD_ARGS)' \
+		LEAKAGE_SETUP_FLOOR=$(call orfs_value,LEAKAGE_SETUP_FLOOR) \
+		LEAKAGE_HOLD_FLOOR=$(call orfs_value,LEAKAGE_HOLD_FLOOR) \
 		$(LAYPNR) -threads $(TOOL_THREADS) -exit -no_splash flow/eco.tcl,$(FLOW_DIR)/logs/eco.log)
 	@grep -E '^eco ' $(FLOW_DIR)/logs/eco.log
 	cp $(RESULTS)/5_4_eco.odb $(RESULTS)/6_1_fill.odb
