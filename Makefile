@@ -124,7 +124,7 @@ FINAL_FILES := $(addprefix $(FINAL_DIR)/ade.,def gds v)
 final: $(FINAL_FILES) $(FINAL_DIR)/ade.png $(FLOW_DIR)/scan_chains.txt
 
 $(STAMP_DIR)/final.sum: $(RESULTS)/5_route.odb FORCE
-	$(call stamp,$(STAMP_DIR)/route.sum flow/eco.tcl flow/final.tcl flow/config.mk $(SDC),)
+	$(call stamp,$(STAMP_DIR)/route.sum flow/eco.tcl flow/leakage_recovery.tcl flow/final.tcl flow/config.mk $(SDC),)
 
 $(FINAL_FILES) &: $(STAMP_DIR)/final.sum
 	$(run_final)

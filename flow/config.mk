@@ -94,3 +94,8 @@ export ECO_HOLD_MARGIN = 9
 # by which the flow read setup worse than sign-off in release 1.0.
 export ECO_SETUP_MARGIN = 162
 export ECO_ROUNDS = 3
+# After the repair rounds, data cells move to a higher Vt as far as every end keeps
+# this setup slack at the slow corner and this hold slack at the fast one. The flow
+# read the worst setup end 12 ps under sign-off in release 1.0 (154 against 166 ps).
+export LEAKAGE_SETUP_FLOOR = 150
+export LEAKAGE_HOLD_FLOOR = 9

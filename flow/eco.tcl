@@ -171,6 +171,9 @@ while {($hold < $hold_margin || $setup < $setup_margin || $limits > 0) && $round
     set limits [limit_violations]
 }
 
+# LEAKAGE RECOVERY
+source [file join [file dirname [info script]] leakage_recovery.tcl]
+
 # CELLS ADDED
 # Cells that the rounds took out are listed as well. Fillers are laid anew each round
 # and are left out.
