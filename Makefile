@@ -145,7 +145,8 @@ $(FLOW_DIR)/scan_chains.txt: $(RESULTS)/4_cts.odb
 # STAGE REPORTS
 # Setup and hold at both corners in both modes, with the constraints as sign-off
 # reads them, and the cell, clock and Vt figures of the stage.
-STAGE_REPORTS := $(addprefix $(FLOW_DIR)/reports/,cts.txt grt.txt route.txt final.txt hold_buffers.txt)
+STAGE_REPORTS := $(addprefix $(FLOW_DIR)/reports/,cts.txt grt.txt route.txt final.txt hold_buffers.txt \
+	scan_links.txt)
 
 .PHONY: reports
 reports: $(STAGE_REPORTS)
@@ -166,6 +167,13 @@ $(FLOW_DIR)/reports/final.txt: $(RESULTS)/6_final.odb flow/report_stage.tcl
 # repair added
 $(FLOW_DIR)/reports/hold_buffers.txt: $(RESULTS)/6_final.odb flow/hold_buffers.tcl
 	$(run_hold_buffers)
+
+# Scan links by how far the clock paths of their two flops differ, and their length
+$(FLOW_DIR)/reports/scan_links.txt: $(FINAL_DIR)/ade.def flow/scan_links.tcl
+	$(call logged,env SCAN_LINKS_DEF=$< \
+		SCAN_LINKS_LEFS="$(call orfs_value,TECH_LEF) $(call orfs_value,SC_LEF) $(call orfs_value,ADDITIONAL_LEFS)" \
+		openroad -exit -no_init -no_splash flow/scan_links.tcl,$@)
+	@grep '^links' $@
 
 # PORT TIMING
 # The block's own worst slack at each group of ports, with sign-off's parasitics of
@@ -248,6 +256,7 @@ signoff-record: final $(FLOW_DIR)/ade_placed.def
 
 signoff: signoff-run
 	$(MAKE) own-checks SIGNOFF_PARASITICS=$(SIGNOFF_DIR)/ade/parasitics
+	$(MAKE) power-groups SIGNOFF_OUT=$(SIGNOFF_DIR)/ade
 	$(MAKE) handoff
 
 # CI

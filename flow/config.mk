@@ -78,7 +78,7 @@ export SRAM_CLOCK_ADVANCE = fakeregfile_64x64 60
 # From the tree on, setup is repaired towards the closure target at the slow
 # corner. Routing gains setup over the estimates, so the repairs on estimated wires
 # aim lower than the post-route one.
-export CLOSURE_SETUP_MARGIN = 120
+export CLOSURE_SETUP_MARGIN = 60
 
 # GLOBAL ROUTE
 export PRE_GLOBAL_ROUTE_TCL = $(DESIGN_DIR)/grt_prepare.tcl
