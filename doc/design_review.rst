@@ -128,6 +128,48 @@ second reading of the plan. Latencies are counted as in the interface note
        next generation only after the current one is dispatched.
      - Bench run ``drops`` (slot 0 of generation 6 before generation 5 completes is dropped as ``DROP_GENERATION``)
 
+The plan of release 1.1 (area and power recovery with spare cells) had its own
+review, with three findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR12
+     - Spare flops with tied inputs. A plain spare flop fails the floorplan
+       target check's rule that every flop is a scan flop. A spare scan flop
+       is picked up by the scan swap and stitch and joins a chain. One with a
+       tied clock stops the stitch and fails sign-off's constrained check. Each
+       also breaks the clean copy that the floorplan fault damages.
+     - medium
+     - Spares carry the reserved prefix ``spare_`` and are don't-touch. No
+       spare flops are placed, only gates and their tie cells (specification,
+       Spare cells).
+     - Own check ``spare-cells`` on the final layout; floorplan target check
+       and sign-off with the floorplan fault in the release run
+   * - DR13
+     - A leakage swap by slack run down to the flow's setup margin can take
+       the worst SS path from +166 ps to about +10 ps, against the 150 ps
+       target.
+     - medium
+     - The swap keeps its own floor of 150 ps at SS in the flow's timing,
+       which reads setup about 12 ps worse than sign-off.
+     - Sign-off setup at SS in the release run
+   * - DR14
+     - A locked bench file that proves wrong would be listed in the pending
+       list, but the release bars count a pending row as a failure, so no
+       release run could pass.
+     - low
+     - The release waits until the lock is mended, and the rest of the work
+       goes on. The locked bench files passed as they are, so the pending
+       list stays empty.
+     - Sign-off's lock and bench checks in the release run
+
 Mutant survivor
 ---------------
 

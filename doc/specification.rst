@@ -51,6 +51,12 @@ Targets
    * - Hold margin
      - At least 5 ps of hold slack at FF in both modes at sign-off, since the
        chip's flat timing reads hold inside the block a few ps worse
+   * - Setup margin
+     - At least 150 ps of setup slack at SS in both modes at sign-off
+   * - Spare cells
+     - About 1% of the standard-cell area in small groups of gates for
+       metal-only changes, spread over the core and beside the banks' match
+       and assembly logic, the allocator and the crossbar
    * - Power grid
      - Static IR drop at most 2.5% per rail, fed from bumps on M7 at a 30 um
        pitch. Macro power for the analysis is 3.5 mW per 256x64 and 2.5 mW per
@@ -273,6 +279,33 @@ Clocks and resets
   needed, and the ``clk_cfg`` flops make one shorter chain. No chain ends on a
   synchronizer's first stage.
 
+Scan chain order
+~~~~~~~~~~~~~~~~
+
+The chains are stitched twice. After the first global placement they are
+stitched by place, in bands walked in 2 um columns, and the placed design's
+checks read that order. Once the clock tree is built they are stitched again
+along the tree. Each clock's flops are taken in the order of a depth-first walk
+of its tree from the clock port, through buffers and clock gates. The flops of
+one leaf buffer come together, in a short path by place from where the walk
+stands, and the walk then goes to the nearest net below the same parent. A
+chain therefore moves to another leaf only when a leaf is used up, and then to
+the leaf with the longest common clock path. The 12,066 ``clk_core`` flops
+are cut into 15 chains of 804 or 805 in that order, and the 79 ``clk_cfg``
+flops make chain 15. The scan ports and their buffers stay where the first
+stitch put them.
+
+We stitch after the tree rather than by clock-gate group before it. The tree
+builder splits a gate's registers over several leaves by place, and it
+balances gated against free branches only coarsely, so a link between two
+leaves of one gate group can still part high in the tree. Only the built tree
+tells which flops share a leaf. With the chains stitched by place, nearly every
+link joined flops whose clocks part at the root or the first level, and the
+fast corner needed 2,362 hold buffers on scan links in release 1.0. Along the
+tree, 7 links miss the hold margin before the repair after the tree. The cost
+is scan wire: links are about 2.3 times as long, because a leaf's flops are
+spread over a cluster rather than a 2 um column.
+
 Floorplan
 ---------
 
@@ -303,6 +336,107 @@ Floorplan
   bit within its own eighth of the edge. ``cfg_*``, clocks and resets on the
   north edge and scan on the south edge, on M5.
 
+Spare cells
+~~~~~~~~~~~
+
+Spare gates are placed for later metal-only fixes. The place stage adds them
+after the first global placement, once the scan chains are stitched
+(``flow/spare_cells.tcl``), and detailed placement legalizes them with the
+rest of the design. The gates stand in 74 small groups. Ten of them sit beside
+the units where we expect fixes, and 64 are spread evenly over the core.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Groups
+     - Place
+   * - ``spare_g00``, ``spare_g01``
+     - Bank 0, beside ``u_match`` and ``u_assembler``
+   * - ``spare_g02``, ``spare_g03``
+     - Bank 1, beside ``u_match`` and ``u_assembler``
+   * - ``spare_g04``, ``spare_g05``
+     - Bank 2, beside ``u_match`` and ``u_assembler``
+   * - ``spare_g06``, ``spare_g07``
+     - Bank 3, beside ``u_match`` and ``u_assembler``
+   * - ``spare_g08``
+     - Beside ``u_allocator``
+   * - ``spare_g09``
+     - Beside ``u_crossbar``
+   * - ``spare_g10`` to ``spare_g73``
+     - On a grid of 8 columns by 10 rows over the core (pitch 15.7 x 16.4 um),
+       numbered west to east and south to north
+
+A group beside a unit is placed at the centre of the unit's placed cells
+(those named under ``g_bank[i].u_bank.u_match`` and so on). Where that centre
+lies on a macro or in its 2 um halo, the nearest place with free rows is taken
+instead. The header macros and their halos make the spine 21 um wide there, so
+such a group can stand up to 12 um from the centre of its unit. The 16 grid points that fall on the
+spine are left out.
+
+Every group contains the same cells, all RVT and of size x1 or x2:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Count
+     - Use
+   * - ``TIELOx1``
+     - 1
+     - Holds every input of the group low
+   * - ``NAND2x1``, ``NOR2x1``
+     - 2 each
+     -
+   * - ``AOI21x1``, ``AOI22x1``
+     - 1 each
+     -
+   * - ``INVx1``
+     - 2
+     - One of them gives the inverted select of the mux
+   * - ``BUFx2``
+     - 1
+     -
+   * - ``AO22x1``
+     - 1
+     - 2:1 mux, because the library has no mux cell. The select goes to B2
+       and, through the inverter, to A2. The data go to B1 (select high) and
+       A1 (select low)
+
+The cells of a group add up to 3.51 um of row, placed in two rows about 2 um
+long, and cover 0.95 um2. The 74 groups hold 814 cells and 70.1 um2, which
+is 0.95% of the 7,398 um2 of standard cells at the global placement. We aim at about 1% of the standard-cell
+area, and the place stage prints the share at every run.
+
+Spare cells follow these rules:
+
+- The name prefix ``spare_`` is reserved for them. A gate is named
+  ``spare_gNN_KIND_I`` (``spare_g07_nand2_0``), the tie cell
+  ``spare_gNN_tie`` and its net ``spare_gNN_low``. A net and a cell of one
+  name would break the netlist for Verilog readers.
+- Every input is on the tie net of its own group, and every output is left
+  open.
+- Every spare cell, the tie cell and the tie net are don't-touch. Timing and
+  design repair, buffer removal and dead-logic removal therefore keep them,
+  and the tie net is never buffered.
+
+The don't-touch flag lives in the database and is lost in a DEF. The layout
+tools refuse to connect or disconnect a pin of a don't-touch cell, so a fix
+must clear the flag of every spare it takes.
+
+No spare flops are placed. Every flop of the block must be a scan flop on one
+of the 16 chains, which the scan swap, the stitch and the floorplan target
+check hold. A spare flop would also need a clock in every mode that sign-off
+times, and a don't-touch flop stops the clock tree builder. A fix that needs
+a new register is therefore not a metal-only fix.
+
+The own check ``make spare-cells`` reads the final DEF and prints a line for
+each group. It fails when a group is missing or lacks one of its cells, when a
+spare output reaches any pin or port, when a spare input is not on its
+group's tie net, when a tie net has any other load, or when a group beside a
+unit lies more than 15 um from the centre of that unit. The check holds its
+own list of the groups and their contents, so a fix that takes spares must
+update that list.
+
 Power grid
 ----------
 
@@ -316,17 +450,41 @@ operand macros draw most. The grid is described in the power grid note.
 Timing closure
 --------------
 
-Setup and hold are repaired at both corners after placement, after the clock
-tree and after global routing, with margins of 10 ps for setup and 5 ps for
-hold. A link between neighbouring scan flops has about 19 ps of hold slack at
-FF before skew, and a margin of 15 ps buffered nearly every link.
+Setup is repaired at both corners with a margin of 10 ps at the floorplan and
+after placement, and of 60 ps after the clock tree and after global routing.
+The last repair, on the routed wires, aims at 162 ps: the 150 ps target at SS
+plus 12 ps by which the flow read setup worse than sign-off in release 1.0.
+Aiming at the target on estimated wires overshot it by 50 to 120 ps at
+sign-off, with more cells upsized and moved to a faster Vt than the target
+needs. Hold is repaired at the fast corner after the tree and after global
+routing with a margin of 5 ps, and those repairs mend only the ends under the
+margin. Without that limit the layout tool's hold repair also pads ends that
+already meet it, which took 890 buffers for 6 failing ends after global
+routing in one trial.
+
 Those repairs run on estimated wires, and detailed routing moves hold at the
 worst ends by up to 3 ps. A last repair therefore runs on the extracted routed
 wires, in rounds that route only what changed. It aims at 9 ps of hold at FF:
 the 5 ps margin, up to 2.9 ps by which the flow's extraction reads
-near-critical ends better than sign-off's, and 0.7 ps for the input drivers
-when both corners are loaded. The run record of the post-route repair gives
-the measurements.
+near-critical ends better than sign-off's, and about 1 ps for the register
+that the port budgets count from, which a session with both corners loaded
+picks a little off the fast corner's mean. The constraints are read again
+after each extraction, so that this register is picked on the routed wires.
+The run records of the post-route repair and of the area and power recovery
+give the measurements.
+
+After the last repair, data cells move to a higher threshold voltage, SLVT to
+LVT and LVT to RVT, in batches ranked by slack, as far as every end keeps
+150 ps of setup at SS and 9 ps of hold at FF in the flow's timing and no
+slew, capacitance or fanout limit is newly broken. Cells of the clock network,
+flops and spare cells keep their Vt. The cells share one footprint, so the
+swap needs no new routing.
+
+The header memories take their write data straight from registers and need
+50 ps of hold at every corner, while their inputs have over 400 ps of setup at
+SS. Their clock is therefore taken from a net higher in the tree, the one that
+comes nearest to 60 ps before their registers at SS. The operand memories'
+inputs have far less setup to spare, and they stay level with their registers.
 
 Verification
 ------------
