@@ -135,6 +135,72 @@ Area is the die area. Each run has its record beside this file.
      - 21,217
      - ``make_signoff_release.txt``
 
+   * - J
+     - 3
+     - routed, partial sign-off
+     - +273.9 (sign-off)
+     - 0
+     - +1.5 (sign-off)
+     - 0
+     - 0
+     - 21,217
+     - ``area_power_recovery.rst``
+
+   * - K
+     - 3
+     - routed, partial sign-off
+     - +270.2 (sign-off)
+     - 0
+     - +8.2 (sign-off)
+     - 0
+     - 0
+     - 21,217
+     - ``area_power_recovery.rst``
+
+   * - L
+     - 3
+     - routed, partial sign-off
+     - +204.6 (sign-off)
+     - 0
+     - +7.8 (sign-off)
+     - 0
+     - 0
+     - 21,217
+     - ``area_power_recovery.rst``
+
+   * - M
+     - 3
+     - routed, partial sign-off
+     - +159.9 (sign-off)
+     - 0
+     - +7.8 (sign-off)
+     - 0
+     - 0
+     - 21,217
+     - ``area_power_recovery.rst``
+
+   * - N
+     - 3
+     - routed, partial sign-off
+     - +156.8 (sign-off)
+     - 0
+     - +7.6 (sign-off)
+     - 0
+     - 0
+     - 21,217
+     - ``area_power_recovery.rst``
+
+   * - O
+     - 3
+     - whole sign-off, record written
+     - +156.8 (sign-off)
+     - 0
+     - +7.6 (sign-off)
+     - 0
+     - 0
+     - 21,217
+     - ``signoff_record.txt``
+
 Run E is the layout of commit c1c7119: the same flow as run D with the pad
 via on M7 and the header memories 72 nm from the operand memories. It failed
 only the static IR drop (4.38% VDD, 4.54% VSS against 2.5%). Run F is the
@@ -151,3 +217,17 @@ release bars with the eight project faults planted, the own checks and the
 hand-off views. A first attempt on commit ad08f6a failed only the faults
 check, because ``make signoff`` built no placed DEF for the floorplan fault to
 damage. Commit f72b699 builds it.
+
+Runs J to N are the layouts of release 1.1's recovery work, each judged by
+sign-off's placement, slack and power checks (run K also electrical,
+structure, equiv and gatesim). Run J stitches the scan chains again along the
+tree, clocks two of the four header memories early and repairs setup to
+165 ps from the tree on; its post-route stage picked the register of the port
+budgets on estimated wires, and sign-off read hold +1.5 ps. Run K adds the
+spare cells, the early clock of all four header memories and the constraints
+read again after each extraction. Runs L and M repair setup to 120 ps on
+estimated wires and 162 ps on the routed ones, M with the leakage step. Run N,
+the layout of commit eaac227, repairs to 60 ps on estimated wires. Run O is ``make signoff-record`` on a clean
+checkout of commit eaac227. It built the same DEF as run N, byte for byte, gave
+SIGNOFF PASS with 29 checks (IR drop 2.11% VDD and 2.14% VSS) and wrote
+``signoff.csv``.
