@@ -3,10 +3,12 @@ Chip integration
 
 Each cluster of the chip holds one Treviso-ADE engine, placed as the hardened block ``ade``. The block is 127.98 um wide
 and 165.78 um tall, uses M1 to M7 of the reduced ASAP7 stack and leaves no routing space over it. The layout handed
-over is that of release 1.0 (run I, ``make signoff`` on a clean checkout of commit f72b699, SIGNOFF PASS under the
-release bars). Its DEF and netlist are the same files as those of run H (clean checkout of commit 49b9179), the whole
-sign-off run whose figures are recorded. Every figure below names the run that made it. Runs F and H share the
-floorplan, pins, power grid and clock trees. Run H adds the 67 hold buffers of the post-route repair.
+over is that of release 1.1 (run P, ``make signoff`` on a clean checkout of commit a2e0bf7, SIGNOFF PASS under the
+release bars). Its DEF and netlist are the same files as those of run O (clean checkout of commit eaac227), the whole
+sign-off run whose figures are recorded. Every figure below names the run that made it. Release 1.1 keeps release
+1.0's outline, pins, power grid and port budgets. Its scan chains follow the clock tree, the header memories are
+clocked ahead of their registers, data cells sit at a higher Vt where slack allows, and spare gates are placed for
+metal-only changes (see Spare cells). The pin section of the DEF is the same as in release 1.0 (run H).
 
 Pins
 ----
@@ -98,7 +100,7 @@ chip's registers on the other side of the ports, by the insertion delay below. I
 two pins are sinks with that insertion delay, not plain register pins, and the balance must be checked at both
 corners because the insertion differs by more than 100 ps between them.
 
-.. list-table:: Clock arrival at the port registers, run H, both modes
+.. list-table:: Clock arrival at the port registers, run O, both modes
    :header-rows: 1
 
    * - Clock
@@ -107,15 +109,15 @@ corners because the insertion differs by more than 100 ps between them.
      - Mean insertion, FF (ps)
      - Spread, SS / FF (ps)
    * - ``clk_core``
-     - 1719
-     - 273.3
-     - 158.2
-     - 7.6 / 10.6
+     - 1735
+     - 285.2
+     - 159.9
+     - 10.8 / 10.4
    * - ``clk_cfg``
-     - 73
-     - 82.7
-     - 45.8
-     - 3.2 / 5.5
+     - 74
+     - 86.2
+     - 48.0
+     - 2.3 / 4.1
 
 The insertion figures are the ``clock_arrival_*`` figures of the sign-off report, and the spread is the largest
 distance of a port register from that mean (sign-off ``clocks`` check).
@@ -148,9 +150,9 @@ by ``BUFx4_ASAP7_75t_R`` and outputs drive 4 fF.
 The slacks below are the block's own, at the registers next to each group of ports. ``make port-timing`` takes them
 from the final DEF with the libraries of one corner in each OpenROAD session, sign-off's parasitics of that corner and
 ``constraints/ade_func.sdc``, as the worst path from each group of inputs and to each group of outputs
-(``flow/report_ports.tcl``). The figures are those of run H's parasitics.
+(``flow/report_ports.tcl``). The figures are those of run O's parasitics.
 
-.. list-table:: Port slack in function mode, run H (ps)
+.. list-table:: Port slack in function mode, run O (ps)
    :header-rows: 1
 
    * - Ports
@@ -161,52 +163,52 @@ from the final DEF with the libraries of one corner in each OpenROAD session, si
      - Hold, FF
    * - ``msg0_*``, ``msg1_*`` in
      - 470
-     - 261.1
-     - 467.6
-     - 59.6
-     - 12.1
+     - 270.7
+     - 472.5
+     - 44.1
+     - 8.5
    * - ``msg0_ready``, ``msg1_ready``
      - 470
-     - 456.9
-     - 556.9
-     - 132.7
-     - 56.4
+     - 424.3
+     - 537.9
+     - 144.8
+     - 62.4
    * - ``core_credit``
      - 530
-     - 391.7
-     - 497.1
-     - 28.1
-     - 8.5
+     - 380.2
+     - 496.4
+     - 22.9
+     - 7.6
    * - ``dsp*``
      - 590
-     - 321.7
-     - 446.8
-     - 121.1
-     - 53.3
+     - 323.8
+     - 441.0
+     - 106.8
+     - 51.3
    * - ``cfg_req``, ``cfg_write``, ``cfg_addr``, ``cfg_wdata``
      - 2000
-     - 2767.0
-     - 2864.5
-     - 29.7
-     - 9.2
+     - 2768.3
+     - 2864.6
+     - 30.9
+     - 9.6
    * - ``cfg_ack``, ``cfg_rdata``
      - 2000
-     - 2759.8
-     - 2872.2
-     - 104.4
-     - 46.3
+     - 2778.4
+     - 2880.9
+     - 95.2
+     - 41.7
    * - ``scan_in``
      - 470.4, chain 15 2000
-     - 352.9
-     - 519.0
-     - 38.7
-     - 12.3
+     - 333.8
+     - 493.9
+     - 41.0
+     - 14.8
    * - ``scan_out``
      - 470.4, chain 15 2000
-     - 316.8
-     - 482.1
-     - 152.4
-     - 70.8
+     - 263.8
+     - 468.4
+     - 122.3
+     - 57.2
    * - ``rst_core_n``, ``rst_cfg_n``
      - bounded to 1176
      - 1117.0
@@ -214,9 +216,9 @@ from the final DEF with the libraries of one corner in each OpenROAD session, si
      - not checked
      - not checked
 
-The worst setup at SS is ``msg0_valid`` into the clock gate of the ingress head entry. The worst hold at a port is
-``core_credit[3]`` into the allocator's ``credit_return[3]``, 8.5 ps at FF, and the worst hold inside the block is
-7.6 ps at FF, on a scan link in bank 2's operand store (sign-off, run H). The post-route repair holds every end to at
+The worst setup at SS is ``msg1_valid`` into the ingress head entry. The worst hold at a port is ``core_credit[3]``
+into the allocator's ``credit_return[3]``, 7.6 ps at FF, which is also the worst hold of the block (sign-off, run O,
+both modes). The post-route repair holds every end to at
 least the flow's hold margin of 5 ps at sign-off, so that chip-level flat timing, which reads hold inside a block a few
 ps worse than the block alone, keeps a margin. A hold miss in the chip's flat run at an input port can be mended with
 delay on the chip's side of the pin, since the budgets assume a minimum input delay of 0 ps. An internal path can only
@@ -229,10 +231,11 @@ Modes and scan shift
 - Shift mode (``constraints/ade_shift.sdc``) holds ``scan_en`` high and runs both clocks at 10000 ps (100 MHz). Every
   port takes 40% of that period (4000 ps) on the clock of the registers behind it: the message, credit, dispatch and
   chain 0 to 14 ports on ``clk_core``, the register port and chain 15 on ``clk_cfg``.
-- The 16 chains hold 79 to 805 flops each (own check ``scan-shift``, run I). No chain mixes the clocks, and the chip
+- The 16 chains hold 79 to 805 flops each (own check ``scan-shift``, run P), in the order of the clock tree
+  (specification, Scan chain order). No chain mixes the clocks, and the chip
   must keep ``scan_in[15]`` and ``scan_out[15]`` on ``clk_cfg``.
 - The timing views are written from function mode and have no ``scan_en`` arc. Scan shift is therefore timed flat at
-  the chip, from ``ade.v``, the parasitics and ``ade_shift.sdc``. Run H had 961.6 ps of setup slack at SS and 7.6 ps
+  the chip, from ``ade.v``, the parasitics and ``ade_shift.sdc``. Run O had 912.3 ps of setup slack at SS and 7.6 ps
   of hold slack at FF in shift mode.
 - Both modes hold ``scan_en`` constant, so neither times a change of ``scan_en``. The chip's own test timing must
   cover it.
@@ -240,7 +243,7 @@ Modes and scan shift
 Power
 -----
 
-VDD and VSS are the block's M7 straps, 18 for each rail in run H, each 0.544 um wide and running from y = 1.07 to
+VDD and VSS are the block's M7 straps, 18 for each rail in runs H and O, each 0.544 um wide and running from y = 1.07 to
 164.71. The chip feeds them from bumps on M7, which land through the pad via V9. The derivation is in the power grid
 note (Power grid).
 
@@ -271,7 +274,7 @@ The block's own static drop was taken by sign-off with ideal supplies at 60 poin
 under a bump column in each bump row. The chip's drop up to those points adds to it, so the block's figure is its
 share of the chip's 2.5% budget.
 
-.. list-table:: Static IR drop and power, run H (workload, 0.7 V, TT)
+.. list-table:: Static IR drop and power, run O (workload, 0.7 V, TT)
    :header-rows: 1
 
    * - Figure
@@ -284,12 +287,22 @@ share of the chip's 2.5% budget.
      - 15.0 mV (2.14%), at the header macro of bank 2
      - 2.5 mV (0.36%)
    * - Power of the sustained workload
-     - 61.15 mW, of which 52.71 mW in the eight memories
+     - 61.146 mW, of which 52.71 mW in the eight memories
      -
 
 The workload is the bench run ``workload`` (two messages per cycle, spread over the banks), with activity from a run
 without cell delays, so glitch power is left out. The drop figures are from the sign-off report and
 ``build/signoff/ade/ir/``.
+
+Spare cells
+-----------
+
+The block carries 74 groups of spare gates for metal-only changes, 814 cells and 70.1 um2: 2-input NAND and NOR,
+AOI21, AOI22, AO22 (a 2:1 mux with one of the group's inverters), inverters, a buffer and a tie cell in each. Ten
+groups sit beside each bank's match unit and frame assembler, the allocator and the crossbar, and 64 on a grid over
+the core. They are named ``spare_gNN_*``, their inputs are tied low through the group's tie cell, their outputs are
+open, and they stay in every view: the netlist ``ade.v`` holds them as unconnected cells. The specification's Spare
+cells section lists the groups and their places, and ``make spare-cells`` counts them on the final layout (run P).
 
 Estimates
 ---------
@@ -302,7 +315,7 @@ Liberty view that stands in for every corner with a 10% derate each way. The fig
 - the power of the memories, and with it the workload power and the IR drop. Sign-off's power figure adds the
   specification's estimate (3.5 mW for each 256x64 and 2.5 mW for each 64x64 macro, 24.0 mW in all) on top of each
   memory's Liberty power (28.71 mW in all). The IR analysis charges each memory with both, 5.95 mW for an operand
-  macro and 7.22 mW for a header macro (run H).
+  macro and 7.22 mW for a header macro (run O).
 - DRC and LVS inside the memories. The GDS holds no layout in them, and sign-off took them as their LEF pins.
 
 Hand-off items
@@ -320,7 +333,7 @@ into ``build/handoff/inputs/``, and refuses a copy that the flow rewrote while i
      - Contents
    * - Layout
      - ``ade.gds``
-     - The final GDS of the flow, unchanged. No shape on M8, M9, V7 or V8 (own check ``gds-layers``, run I).
+     - The final GDS of the flow, unchanged. No shape on M8, M9, V7 or V8 (own check ``gds-layers``, run P).
    * - Abstract
      - ``ade.lef``
      - Macro ``ade`` of class BLOCK, the size of the die, 1648 signal pins, VDD and VSS as their M7 straps, and
@@ -415,9 +428,9 @@ Check of the views
 ------------------
 
 ``make handoff-check`` holds the views to the final layout. It reads both timing views with OpenSTA's
-``read_liberty`` and fails on any fault, and also when it cannot run. The clean-checkout ``make signoff`` of run I gave:
+``read_liberty`` and fails on any fault, and also when it cannot run. The clean-checkout ``make signoff`` of run P gave:
 
-.. list-table:: Hand-off check, run I
+.. list-table:: Hand-off check, run P
    :header-rows: 1
 
    * - Check
@@ -443,7 +456,7 @@ Check of the views
      - 1648 ports, pass
    * - ``corners``
      - ``dsp0_valid`` clock-to-output larger at SS than at FF
-     - 411.7 ps against 227.5 ps, pass
+     - 446.8 ps against 242.2 ps, pass
 
 Before run F the check was run once on bad inputs. An abstract with an added M8 obstruction failed ``abstract_layers``,
 a fast view written from the slow corner failed ``corners``, and a missing fast view failed ``liberty_read_ff`` and

@@ -201,6 +201,17 @@ Area is the die area. Each run has its record beside this file.
      - 21,217
      - ``signoff_record.txt``
 
+   * - P
+     - 3
+     - release 1.1, whole sign-off with the release bars
+     - +156.8 (sign-off)
+     - 0
+     - +7.6 (sign-off)
+     - 0
+     - 0
+     - 21,217
+     - ``make_signoff_release.txt``
+
 Run E is the layout of commit c1c7119: the same flow as run D with the pad
 via on M7 and the header memories 72 nm from the operand memories. It failed
 only the static IR drop (4.38% VDD, 4.54% VSS against 2.5%). Run F is the
@@ -230,4 +241,7 @@ estimated wires and 162 ps on the routed ones, M with the leakage step. Run N,
 the layout of commit eaac227, repairs to 60 ps on estimated wires. Run O is ``make signoff-record`` on a clean
 checkout of commit eaac227. It built the same DEF as run N, byte for byte, gave
 SIGNOFF PASS with 29 checks (IR drop 2.11% VDD and 2.14% VSS) and wrote
-``signoff.csv``.
+``signoff.csv``. Run P is ``make signoff`` on a clean checkout
+of commit a2e0bf7, release 1.1: the same DEF as runs N and O, SIGNOFF PASS
+under the release bars with the eight faults planted and the record compared,
+every own check and hand-off check passing (28 min 18 s).
