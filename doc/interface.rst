@@ -442,7 +442,8 @@ them or to read-only registers are ignored.
      - ``STATUS``
      - RO
      - Bit 0 sweep done, bit 1 backdoor busy, bits 15:8 core N holds its
-       credit
+       credit. Revision B: bits 19:16 bank N holds a frame in its holding
+       register
    * - 0x04
      - ``BD_ADDR``
      - RW
@@ -503,9 +504,24 @@ them or to read-only registers are ignored.
      - ``FRAMES_DISPATCHED0`` to ``7``
      - RO
      - Frames granted to core 0 to 7
+   * - 0x3F
+     - ``REVISION``
+     - RO
+     - Revision B: reads 0x0000_0002. Unlisted before revision B, so it
+       reads zero in releases 1.0 and 1.1
 
 Counters are 32 bits, wrap around, and are cleared only by ``rst_core_n``.
 Counters of the four banks add up where one register counts them all.
+
+Revision B adds the holding register bits of ``STATUS`` and the
+``REVISION`` register, and changes nothing else. Bit 16+N of ``STATUS`` is
+1 while bank N's holding register holds a completed frame that waits for a
+free assembly buffer, which is the state one completion before the bank
+stops (see Credits). It is sampled at the access like the other bits, and
+clears in the cycle after the held frame has moved into a freed buffer.
+Software that reads it set knows that the bank is about to stop behind
+frames whose affinity names only cores without credit, before the message
+ports stop accepting.
 
 Backdoor
 --------
