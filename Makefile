@@ -230,6 +230,7 @@ $(EQUIVALENCE_DIR)/equivalence.json: $(EQUIVALENCE_DIR)/reference/ade_reference.
 	$(run_equivalence)
 
 include checks/checks.mk
+include flow/revb.mk
 include flow/handoff.mk
 
 # SIGN-OFF
@@ -237,12 +238,19 @@ include flow/handoff.mk
 # whole run applies the release bars, so every fault is planted, nothing may be
 # pending and the figures must agree with runs/signoff.csv. A release run cannot
 # write that record, so signoff-record is a whole run of its own that does.
+# Release 1.1 and revision B, its metal-only change, each have a configuration.
 SIGNOFF_CONFIG := signoff/ade.toml
+REVB_SIGNOFF_CONFIG := signoff/ade_revb.toml
 SIGNOFF_DIR := $(BUILD)/signoff
+REVB_INPUTS := revb-sources $(REVB_SYNTH_DIR)/ade_synth.v revb-eco
 
-.PHONY: signoff-function signoff-early signoff-run signoff-record signoff
+.PHONY: signoff-function signoff-function-revb signoff-early signoff-run signoff-run-revb
+.PHONY: signoff-record signoff own-checks-revb
 signoff-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_DIR)/function
+
+signoff-function-revb: revb-sources
+	signoff run $(REVB_SIGNOFF_CONFIG) --only lock,design,bench --out $(SIGNOFF_DIR)/function_revb
 
 signoff-early: $(FLOW_DIR)/ade_placed.def
 	signoff run $(SIGNOFF_CONFIG) --early $<
@@ -251,17 +259,37 @@ signoff-early: $(FLOW_DIR)/ade_placed.def
 signoff-run: final $(FLOW_DIR)/ade_placed.def
 	signoff run $(SIGNOFF_CONFIG) --release --out $(SIGNOFF_DIR)/ade
 
-signoff-record: final $(FLOW_DIR)/ade_placed.def
-	signoff run $(SIGNOFF_CONFIG) --record --out $(SIGNOFF_DIR)/record
+signoff-run-revb: final $(FLOW_DIR)/ade_placed.def $(REVB_INPUTS)
+	signoff run $(REVB_SIGNOFF_CONFIG) --release --out $(SIGNOFF_DIR)/ade_revb
 
-signoff: signoff-run
-	$(MAKE) own-checks SIGNOFF_PARASITICS=$(SIGNOFF_DIR)/ade/parasitics
-	$(MAKE) power-groups SIGNOFF_OUT=$(SIGNOFF_DIR)/ade
-	$(MAKE) handoff
+signoff-record: final $(FLOW_DIR)/ade_placed.def $(REVB_INPUTS)
+	signoff run $(SIGNOFF_CONFIG) --record --out $(SIGNOFF_DIR)/record
+	signoff run $(REVB_SIGNOFF_CONFIG) --record --out $(SIGNOFF_DIR)/record_revb
+
+# The own checks of revision B read its netlist, layout, RTL and parasitics.
+own-checks-revb:
+	$(MAKE) own-checks CHECKS_DIR=$(BUILD)/checks_revb CHECKED_NETLIST=$(REVB_FINAL_DIR)/ade.v \
+		CHECKED_DEF=$(REVB_FINAL_DIR)/ade.def CHECKED_GDS=$(REVB_FINAL_DIR)/ade.gds \
+		SIGNOFF_PARASITICS=$(SIGNOFF_DIR)/ade_revb/parasitics SPARE_PATCH=eco/revb_patch.tsv \
+		RTL="$(REVB_RTL)" SYNTH_DIR=$(REVB_SYNTH_DIR)
+
+# Both configurations are judged, one run at a time, even when the first fails.
+signoff: final $(FLOW_DIR)/ade_placed.def $(REVB_INPUTS)
+	@failed=0; \
+	$(MAKE) release-1.1-check || failed=1; \
+	$(MAKE) signoff-run || failed=1; \
+	$(MAKE) signoff-run-revb || failed=1; \
+	$(MAKE) own-checks SIGNOFF_PARASITICS=$(SIGNOFF_DIR)/ade/parasitics || failed=1; \
+	$(MAKE) own-checks-revb || failed=1; \
+	$(MAKE) power-groups SIGNOFF_OUT=$(SIGNOFF_DIR)/ade || failed=1; \
+	$(MAKE) power-groups CHECKS_DIR=$(BUILD)/checks_revb SIGNOFF_OUT=$(SIGNOFF_DIR)/ade_revb \
+		CHECKED_DEF=$(REVB_FINAL_DIR)/ade.def CHECKED_SYNTH_NETLIST=$(REVB_SYNTH_DIR)/ade_synth.v || failed=1; \
+	$(MAKE) handoff || failed=1; \
+	exit $$failed
 
 # CI
 .PHONY: ci ci-flow
-ci: signoff-function ci-flow signoff-early four-state-rtl four-state-synth
+ci: signoff-function signoff-function-revb ci-flow signoff-early four-state-rtl four-state-synth
 
 ci-flow: place floorplan-targets equivalence timing $(FLOW_DIR)/ade_placed.png
 

@@ -12,6 +12,7 @@ SCAN_CHAINS ?= $(FLOW_DIR)/scan_chains.txt
 SIGNOFF_PARASITICS ?= $(BUILD)/signoff/ade/parasitics
 SIGNOFF_OUT ?= $(BUILD)/signoff/ade
 CHECKED_SYNTH_NETLIST ?= $(SYNTH_DIR)/ade_synth.v
+SPARE_PATCH ?=
 STOCK_LAYER_MAP := $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt
 
 include tools/checks_tools.mk
@@ -56,7 +57,7 @@ floorplan-targets-check:
 
 .PHONY: spare-cells
 spare-cells:
-	$(call run_check,spare_cells,env CHECK_LEFS="$(check_lefs)" CHECK_DEF=$(CHECKED_DEF) \
+	$(call run_check,spare_cells,env CHECK_LEFS="$(check_lefs)" CHECK_DEF=$(CHECKED_DEF) CHECK_SPARE_PATCH=$(SPARE_PATCH) \
 		timeout 1800 openroad -exit -no_init -no_splash -threads $(CHECK_THREADS) checks/spare_cells.tcl)
 
 # WORKLOAD POWER BY GROUP

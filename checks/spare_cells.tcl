@@ -47,6 +47,30 @@ if {[catch {
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+# SPARES IN USE
+# A metal-only change lists the spares that it uses as gates of its patch table.
+# Each of them must have left its tie net and drive a net, and every other spare
+# must still be tied and open.
+set used {}
+if {[info exists ::env(CHECK_SPARE_PATCH)] && $::env(CHECK_SPARE_PATCH) ne ""} {
+    if {![file isfile $::env(CHECK_SPARE_PATCH)]} {
+        fail "cannot run: no file $::env(CHECK_SPARE_PATCH)"
+    }
+    set table [open $::env(CHECK_SPARE_PATCH)]
+    while {[gets $table line] >= 0} {
+        set fields [split $line "\t"]
+        if {[lindex $fields 0] eq "gate"} {
+            lappend used [lindex $fields 1]
+        }
+    }
+    close $table
+    if {![llength $used]} {
+        fail "cannot run: no gate in $::env(CHECK_SPARE_PATCH)"
+    }
+}
+set used_found {}
+set used_in {}
+
 # SPARES BY GROUP
 set problems {}
 set unknown {}
@@ -155,6 +179,20 @@ for {set group 0} {$group < $group_count} {incr group} {
             if {![$inst isPlaced]} {
                 lappend wrong "[$inst getName] unplaced"
             }
+            if {[$inst getName] in $used} {
+                lappend used_found [$inst getName]
+                dict incr used_in $group
+                foreach iterm [$inst getITerms] {
+                    set pin "[$inst getName]/[[$iterm getMTerm] getName]"
+                    if {[$iterm isOutputSignal] && ![drives $iterm]} {
+                        lappend wrong "$pin is used and drives nothing"
+                    } elseif {[$iterm isInputSignal] && ([$iterm getNet] eq "NULL" || [$iterm getNet] eq $tie_net)} {
+                        lappend wrong "$pin is used and still tied"
+                    }
+                }
+                incr gates
+                continue
+            }
             foreach iterm [$inst getITerms] {
                 if {[$iterm isOutputSignal] && [drives $iterm]} {
                     lappend wrong "[$inst getName]/[[$iterm getMTerm] getName] drives [[$iterm getNet] getName]"
@@ -201,7 +239,8 @@ for {set group 0} {$group < $group_count} {incr group} {
         }
     }
 
-    puts [format "%s %2d gates, %2d inputs tied, %s" $prefix $gates $tied_inputs $place]
+    set in_use [expr {[dict exists $used_in $group] ? [dict get $used_in $group] : 0}]
+    puts [format "%s %2d gates, %2d in use, %2d inputs tied, %s" $prefix $gates $in_use $tied_inputs $place]
     if {[llength $wrong]} {
         puts "  [join $wrong {, }]"
         lappend problems "$prefix: [join $wrong {, }]"
@@ -209,6 +248,11 @@ for {set group 0} {$group < $group_count} {incr group} {
 }
 
 # VERDICT
+foreach name $used {
+    if {$name ni $used_found} {
+        lappend problems "$name of the patch table is not a spare gate"
+    }
+}
 if {[llength $problems]} {
     foreach problem $problems {
         puts "FAIL spare_cells: $problem"
@@ -219,4 +263,8 @@ set per_group 0
 foreach {kind master_name count} $contents {
     incr per_group $count
 }
-puts "PASS spare_cells: $group_count groups of $per_group gates and a tie cell, inputs tied low, outputs open"
+if {[llength $used]} {
+    puts "PASS spare_cells: $group_count groups of $per_group gates and a tie cell, [llength $used] gates of [dict size $used_in] groups in use as the patch lists, the rest tied low and open"
+} else {
+    puts "PASS spare_cells: $group_count groups of $per_group gates and a tie cell, inputs tied low, outputs open"
+}

@@ -170,6 +170,72 @@ review, with three findings.
        list stays empty.
      - Sign-off's lock and bench checks in the release run
 
+The plan of release 1.2 (revision B as a metal-only change on the spare gates)
+had its own review, with five findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR15
+     - The decode of the new registers taps the register output of address
+       bit 1, which is also a scan link across the north memories wired on M6
+       and M7, as is the buffered select of ``STATUS``. A tapped net routed
+       again loses its shapes on M6 and M7, and frozen fails on the held
+       layers.
+     - high
+     - The patch table gives the layers of every tapped net from release
+       1.1's DEF, and the ECO stage fails when a tapped net has a shape on a
+       held layer. The decode uses partial decodes wired on M1 to M4. A tapped
+       net keeps its wires, and only its new branch is routed.
+     - Sign-off's frozen check with the held layers in the revision B run;
+       the layer check of ``make revb-eco``
+   * - DR16
+     - Sign-off's drc on ASAP7 checks a fifth of the die's 10 um windows,
+       drawn from the top's name, the seed and the wire counts. A metal-only
+       change barely moves the counts, so the release run of revision B draws
+       nearly the windows that release 1.1's run found clean, and misses most
+       of the patch.
+     - high
+     - The run record lists the windows that hold patch nets or used spares,
+       and further drc runs with other seeds are added until each of them was
+       drawn and found clean.
+     - The drc runs named in the revision B run record
+   * - DR17
+     - 17 counter endpoints of the register core sit at +160 to +165 ps at SS
+       near the read data and the nearest spares. The patch's wires and pin
+       loads may take 10 ps from them, and a metal-only change can mend
+       nothing.
+     - medium
+     - Every endpoint is timed at SS and FF in both modes after each routing
+       attempt, spares and routes keep away from the nets of paths under
+       +170 ps, and the worst counter slack is recorded before and after.
+     - Sign-off's slack check in the revision B run
+   * - DR18
+     - A held layer that still changes after three attempts was to stay
+       listed while the release went on, but a pending row fails the release
+       bars, and dropping the layer from ``[frozen]`` would relax the target.
+     - medium
+     - Such a row would stay pending in the revision B configuration with the
+       number of nets changed on that layer, and the README would say that
+       revision B is not signed off on it. The held layers stay in
+       ``[frozen]``.
+     - The release run of both configurations
+   * - DR19
+     - The plan said the spare check fails on a moved spare, but it tests the
+       place of the ten groups beside units only, so a grid spare moved 30 um
+       passes.
+     - low
+     - Moves of any cell are left to sign-off's frozen placement
+       (``cells_moved`` 0). The spare check keeps to missing and connected
+       spares, against the patch table's list of used gates.
+     - Sign-off's frozen check in the revision B run
+
 Mutant survivor
 ---------------
 

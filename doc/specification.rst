@@ -434,8 +434,49 @@ each group. It fails when a group is missing or lacks one of its cells, when a
 spare output reaches any pin or port, when a spare input is not on its
 group's tie net, when a tie net has any other load, or when a group beside a
 unit lies more than 15 um from the centre of that unit. The check holds its
-own list of the groups and their contents, so a fix that takes spares must
-update that list.
+own list of the groups and their contents. A metal-only change passes it the
+gates of its patch table (``SPARE_PATCH``). Each of those must then have left
+its tie net and drive a net, and every other spare is held to the rules above.
+A moved cell of any kind is left to sign-off's frozen placement.
+
+Revision B
+~~~~~~~~~~
+
+Revision B adds the holding register bits 19:16 of ``STATUS`` and the
+``REVISION`` register at 0x3F (interface note, Registers). It is made as a
+metal-only change of release 1.1's routed layout. Every cell, its place and its
+Vt stay as released, fill included, and only wires and vias below M6 change.
+The sources of release 1.1 stay as they are, so ``make final`` still builds
+release 1.1's layout, and ``make release-1.1-check`` holds its DEF to the
+release run's checksum.
+
+- ``eco/revb_rtl.patch`` and ``eco/revb_bench.patch`` change the RTL, the
+  bench and the reference model. ``make revb-sources`` applies them to a copy
+  in ``build/revb``, and ``make revb-synth`` synthesizes that copy with the
+  release's script. Its netlist is the reference for the equivalence check.
+- ``eco/revb_patch.tsv`` is the patch: the nets that it taps, with their layers
+  in release 1.1, the spare gates that it uses, with their inputs and output,
+  and the read data flops whose ``D`` pins move to the new logic. No tool
+  computes it. It was written from the synthesized RTL change, which reaches
+  only the read value bits 1 and 16 to 19 of ``u_reg_core``.
+- ``make revb-eco`` applies the table to release 1.1's final DEF
+  (``flow/revb_eco.tcl``). The nets whose pins changed are routed on M2 to M5
+  in a scratch copy in which every other net is a special net, so the router
+  holds its wires (``flow/revb_route.py``, ``flow/revb_route.tcl``). A net
+  that only gains a pin keeps its wires, and only its new branch is routed,
+  from one of its old pins. The routed wires are then spliced into the
+  patched DEF.
+- ``signoff/ade_revb.toml`` signs off revision B with the same limits. Its
+  ``[frozen]`` table starts from release 1.1's final DEF, keeps the base
+  layers, placement, clock tree, ports, pins, pin order and outline, and holds
+  M6, M7, V5 and V6.
+
+The patch takes its inputs only from nets without shapes on the held layers.
+The register output of address bit 1 and the buffered select of ``STATUS``
+are wired on M6 and M7, so the decode uses the partial decodes and the
+unbuffered select near the read data, which are wired on M1 to M4. The four
+holding register flags cross the spine in the channel between the north and
+south memories, with a repeater from the spare groups about every 50 um.
 
 Power grid
 ----------

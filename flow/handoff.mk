@@ -22,7 +22,9 @@ handoff-check:
 # The views are built from copies of the final layout, so that a new run of the flow
 # cannot change the source of one view under another. Handing off builds no layout:
 # run make final first.
-HANDOFF_SOURCES := $(FINAL_DIR)/ade.gds $(FINAL_DIR)/ade.v $(FINAL_DIR)/ade.def $(RESULTS)/6_final.odb
+# The views are those of revision B, the metal-only change of release 1.1.
+HANDOFF_FINAL_DIR ?= $(REVB_FINAL_DIR)
+HANDOFF_SOURCES := $(addprefix $(HANDOFF_FINAL_DIR)/,ade.gds ade.v ade.def 6_final.odb)
 HANDOFF_COPIES := $(addprefix $(HANDOFF_INPUTS)/,$(notdir $(HANDOFF_SOURCES)))
 
 $(HANDOFF_INPUTS)/sources.sum: FORCE

@@ -1,0 +1,136 @@
+include = ["signoff/ade.limits.toml", "signoff/ade_bumps.toml"]
+design = "build/revb/design.json"
+
+[files]
+synth = "build/revb/synth/ade_synth.v"
+def = "build/revb/final/ade.def"
+gds = "build/revb/final/ade.gds"
+
+[platform]
+lef = ["build/platform/asap7_m7/lef/asap7_tech_1x_201209_m7.lef", "build/platform/asap7_m7/lef/asap7sc7p5t_28_R_1x_220121a.lef", "build/platform/asap7_m7/lef/asap7sc7p5t_28_L_1x_220121a.lef", "build/platform/asap7_m7/lef/asap7sc7p5t_28_SL_1x_220121a.lef"]
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/ade_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/ade_shift.sdc"]
+
+# MEMORIES
+[[macro]]
+name = "fakeram_256x64"
+model = ["build/revb/model/macros/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["build/revb/model/macros/fakeregfile_64x64.sv"]
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_cfg_n"]
+modes = ["func"]
+reason = "asynchronous reset inputs, each into a two-flop synchronizer in its own domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_port.request", "u_reg_core.acknowledge"]
+reason = "four-phase handshake levels of the register port"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_port.request_write", "u_reg_port.request_address", "u_reg_port.request_wdata", "u_reg_core.read_data"]
+reason = "held stable while the request or acknowledge level is up, and taken under a clock gate that follows its synchronizer"
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after the first global placement"
+
+# METAL-ONLY CHANGE
+# Revision B is made on release 1.1's routed layout in spare gates and wires below
+# M6. The start is release 1.1's final DEF, as make final builds it.
+[frozen]
+start = "build/final/ade.def"
+keep = ["base_layers", "placement", "clock_tree", "ports", "pins", "pin_order", "outline"]
+layers = ["M6", "M7", "V5", "V6"]
+reason = "revision B changes only the masks of M1 to M5 and V0 to V4"
+
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"           # the patch's own nets: 46 routed again, 10 with a new branch
+max = 56
+
+# FAULTS
+[[fault]]
+name = "match_bypass_removed"
+patch = "tests/cases/faults/match_bypass_removed.patch"
+fails = "bench"
+release = true
+
+[[fault]]
+name = "reservation_removed"
+patch = "tests/cases/faults/reservation_removed.patch"
+fails = "bench:run/test=credits"
+release = true
+
+[[fault]]
+name = "credits_after_reset"
+patch = "tests/cases/faults/credits_after_reset.patch"
+fails = "bench:run/test=reset_core"
+release = true
+
+[[fault]]
+name = "backdoor_behind_queue"
+patch = "tests/cases/faults/backdoor_behind_queue.patch"
+fails = "bench:run/test=onebank"
+release = true
+
+[[fault]]
+name = "skid_valid_unreset"
+patch = "tests/cases/faults/skid_valid_unreset.patch"
+command = "make four-state-rtl"
+says = "unknown: msg0_ready"
+
+[[fault]]
+name = "scan_chain_broken"
+needs = ["build/final/ade.v", "build/flow/scan_chains.txt"]
+build = "python3 tests/cases/faults/break_scan_chain.py build/final/ade.v build/flow/scan_chains.txt build/final/ade.v"
+command = "make scan-shift CHECKED_NETLIST=build/final/ade.v SCAN_CHAINS=build/flow/scan_chains.txt"
+says = "FAIL scan_shift_final: 1 of 16 chains do not shift through"
+release = true
+
+[[fault]]
+name = "macro_off_spine"
+needs = ["build/flow/ade_placed.def"]
+build = "python3 tests/cases/faults/shift_macro.py build/flow/ade_placed.def build/flow/ade_placed.def"
+command = "make floorplan-targets-check CHECKED_PLACED_DEF=build/flow/ade_placed.def"
+says = "FAIL macro_position: bank 0 header is not against the spine from the west"
+release = true
+
+[[fault]]
+name = "gds_m8_strap"
+needs = ["build/final/ade.gds"]
+build = "$PYTHON_EXE tests/cases/faults/add_m8_strap.py build/final/ade.gds build/final/ade.gds"
+command = "make gds-layers CHECKED_GDS=build/final/ade.gds"
+says = "FAIL gds_layers: 1 shapes on removed layers"
+release = true
