@@ -242,6 +242,7 @@ include flow/handoff.mk
 SIGNOFF_CONFIG := signoff/ade.toml
 REVB_SIGNOFF_CONFIG := signoff/ade_revb.toml
 SIGNOFF_DIR := $(BUILD)/signoff
+SIGNOFF_CORES := 8
 REVB_INPUTS := revb-sources $(REVB_SYNTH_DIR)/ade_synth.v revb-eco
 
 .PHONY: signoff-function signoff-function-revb signoff-early signoff-run signoff-run-revb
@@ -257,21 +258,44 @@ signoff-early: $(FLOW_DIR)/ade_placed.def
 
 # The placed DEF is built too, since a planted fault checks the floorplan targets on it.
 signoff-run: final $(FLOW_DIR)/ade_placed.def
-	signoff run $(SIGNOFF_CONFIG) --release --out $(SIGNOFF_DIR)/ade
+	signoff run $(SIGNOFF_CONFIG) --release -j $(SIGNOFF_CORES) --out $(SIGNOFF_DIR)/ade
 
 signoff-run-revb: final $(FLOW_DIR)/ade_placed.def $(REVB_INPUTS)
-	signoff run $(REVB_SIGNOFF_CONFIG) --release --out $(SIGNOFF_DIR)/ade_revb
+	signoff run $(REVB_SIGNOFF_CONFIG) --release -j $(SIGNOFF_CORES) --out $(SIGNOFF_DIR)/ade_revb
 
 signoff-record: final $(FLOW_DIR)/ade_placed.def $(REVB_INPUTS)
-	signoff run $(SIGNOFF_CONFIG) --record --out $(SIGNOFF_DIR)/record
-	signoff run $(REVB_SIGNOFF_CONFIG) --record --out $(SIGNOFF_DIR)/record_revb
+	signoff run $(SIGNOFF_CONFIG) --record -j $(SIGNOFF_CORES) --out $(SIGNOFF_DIR)/record
+	signoff run $(REVB_SIGNOFF_CONFIG) --record -j $(SIGNOFF_CORES) --out $(SIGNOFF_DIR)/record_revb
+
+# DRC WINDOWS OF THE PATCH
+# Sign-off's drc draws a fifth of the die's windows, so a run of revision B sees
+# only some of the patch. Runs with other seeds draw other windows, and the window
+# report lists which windows hold the patch and which clean run drew each.
+REVB_DRC_SEEDS ?= 1 2 3 4
+REVB_DRC_CORES ?= 3
+
+.PHONY: revb-drc-seeds revb-drc-windows
+revb-drc-seeds: $(REVB_INPUTS)
+	@for seed in $(REVB_DRC_SEEDS); do \
+		signoff run $(REVB_SIGNOFF_CONFIG) --only drc --seed $$seed -j $(REVB_DRC_CORES) \
+			--out $(SIGNOFF_DIR)/ade_revb_drc_$$seed | grep -E '^(PASS|FAIL|ERROR) +drc'; \
+	done
+
+revb-drc-windows:
+	@mkdir -p $(REVB_DIR)/reports
+	$(PYTHON_EXE) flow/revb_drc_windows.py $(REVB_ECO_DIR)/routed.def $(REVB_FINAL_DIR)/ade.def eco/revb_patch.tsv \
+		$(wildcard $(SIGNOFF_DIR)/ade_revb $(SIGNOFF_DIR)/ade_revb_drc_*) | tee $(REVB_DIR)/reports/drc_windows.txt
+
+.PHONY: four-state-rtl-revb
+four-state-rtl-revb: revb-sources
+	$(MAKE) four-state-rtl RTL="$(REVB_RTL)"
 
 # The own checks of revision B read its netlist, layout, RTL and parasitics.
 own-checks-revb:
 	$(MAKE) own-checks CHECKS_DIR=$(BUILD)/checks_revb CHECKED_NETLIST=$(REVB_FINAL_DIR)/ade.v \
 		CHECKED_DEF=$(REVB_FINAL_DIR)/ade.def CHECKED_GDS=$(REVB_FINAL_DIR)/ade.gds \
 		SIGNOFF_PARASITICS=$(SIGNOFF_DIR)/ade_revb/parasitics SPARE_PATCH=eco/revb_patch.tsv \
-		RTL="$(REVB_RTL)" SYNTH_DIR=$(REVB_SYNTH_DIR)
+		RTL="$(REVB_RTL)" SYNTH_DIR=$(REVB_SYNTH_DIR) OWN_CHECKS="$(OWN_CHECKS) gds-compare"
 
 # Both configurations are judged, one run at a time, even when the first fails.
 signoff: final $(FLOW_DIR)/ade_placed.def $(REVB_INPUTS)

@@ -60,6 +60,14 @@ spare-cells:
 	$(call run_check,spare_cells,env CHECK_LEFS="$(check_lefs)" CHECK_DEF=$(CHECKED_DEF) CHECK_SPARE_PATCH=$(SPARE_PATCH) \
 		timeout 1800 openroad -exit -no_init -no_splash -threads $(CHECK_THREADS) checks/spare_cells.tcl)
 
+# LAYERS OF A METAL-ONLY CHANGE
+# The changed GDS against its start: cells, and each layer's wires and vias.
+START_GDS ?= $(FINAL_DIR)/ade.gds
+
+.PHONY: gds-compare
+gds-compare:
+	$(call run_check,gds_compare,timeout 1800 $(PYTHON_EXE) checks/gds_compare.py $(START_GDS) $(CHECKED_GDS) $(STOCK_LAYER_MAP))
+
 # WORKLOAD POWER BY GROUP
 # This is a report and not a check. It passes whenever it runs through, and fails only
 # on an input that is missing or does not fit the layout. It reads the power and the

@@ -81,41 +81,48 @@ figure = "nets_rerouted"           # the patch's own nets: 46 routed again, 10 w
 max = 56
 
 # FAULTS
+# The project's faults are planted in what this configuration reads. A fault in the
+# RTL or bench makes the patched copy again.
 [[fault]]
 name = "match_bypass_removed"
 patch = "tests/cases/faults/match_bypass_removed.patch"
+build = "make revb-sources"
 fails = "bench"
 release = true
 
 [[fault]]
 name = "reservation_removed"
 patch = "tests/cases/faults/reservation_removed.patch"
+build = "make revb-sources"
 fails = "bench:run/test=credits"
 release = true
 
 [[fault]]
 name = "credits_after_reset"
 patch = "tests/cases/faults/credits_after_reset.patch"
+build = "make revb-sources"
 fails = "bench:run/test=reset_core"
 release = true
 
 [[fault]]
 name = "backdoor_behind_queue"
 patch = "tests/cases/faults/backdoor_behind_queue.patch"
+build = "make revb-sources"
 fails = "bench:run/test=onebank"
 release = true
 
 [[fault]]
 name = "skid_valid_unreset"
 patch = "tests/cases/faults/skid_valid_unreset.patch"
-command = "make four-state-rtl"
+build = "make revb-sources"
+command = "make four-state-rtl-revb"
 says = "unknown: msg0_ready"
 
 [[fault]]
 name = "scan_chain_broken"
-needs = ["build/final/ade.v", "build/flow/scan_chains.txt"]
-build = "python3 tests/cases/faults/break_scan_chain.py build/final/ade.v build/flow/scan_chains.txt build/final/ade.v"
-command = "make scan-shift CHECKED_NETLIST=build/final/ade.v SCAN_CHAINS=build/flow/scan_chains.txt"
+needs = ["build/revb/final/ade.v", "build/flow/scan_chains.txt"]
+build = "python3 tests/cases/faults/break_scan_chain.py build/revb/final/ade.v build/flow/scan_chains.txt build/revb/final/ade.v"
+command = "make scan-shift CHECKED_NETLIST=build/revb/final/ade.v SCAN_CHAINS=build/flow/scan_chains.txt"
 says = "FAIL scan_shift_final: 1 of 16 chains do not shift through"
 release = true
 
@@ -129,8 +136,16 @@ release = true
 
 [[fault]]
 name = "gds_m8_strap"
-needs = ["build/final/ade.gds"]
-build = "$PYTHON_EXE tests/cases/faults/add_m8_strap.py build/final/ade.gds build/final/ade.gds"
-command = "make gds-layers CHECKED_GDS=build/final/ade.gds"
+needs = ["build/revb/final/ade.gds"]
+build = "$PYTHON_EXE tests/cases/faults/add_m8_strap.py build/revb/final/ade.gds build/revb/final/ade.gds"
+command = "make gds-layers CHECKED_GDS=build/revb/final/ade.gds"
 says = "FAIL gds_layers: 1 shapes on removed layers"
+release = true
+
+[[fault]]
+name = "held_layer_jog"
+needs = ["build/final/ade.gds", "build/revb/final/ade.gds"]
+build = "$PYTHON_EXE tests/cases/faults/add_m6_jog.py build/revb/final/ade.gds build/revb/final/ade.gds"
+command = "make gds-compare CHECKED_GDS=build/revb/final/ade.gds"
+says = "FAIL gds_compare: held layers changed: M6"
 release = true
