@@ -33,12 +33,12 @@ REVB_RTL = $(wildcard $(REVB_DIR)/rtl/*_pkg.sv) $(filter-out %_pkg.sv,$(sort $(w
 .PHONY: revb-synth
 revb-synth: $(REVB_SYNTH_DIR)/ade_synth.v
 
-$(REVB_DIR)/stamps/synth.sum: STAMP_DIR = $(REVB_DIR)/stamps
+$(REVB_DIR)/stamps/synth.sum: private STAMP_DIR = $(REVB_DIR)/stamps
 $(REVB_DIR)/stamps/synth.sum: revb-sources FORCE
 	$(call stamp,$(REVB_RTL) $(SDC) tools/synth.tcl tools/tools.mk $(platform_files),$(SYNTH_DONT_USE) $(TOOL_VERSIONS))
 
-$(REVB_SYNTH_DIR)/ade_synth.v: SYNTH_DIR = $(REVB_SYNTH_DIR)
-$(REVB_SYNTH_DIR)/ade_synth.v: RTL = $(REVB_RTL)
+$(REVB_SYNTH_DIR)/ade_synth.v: private SYNTH_DIR = $(REVB_SYNTH_DIR)
+$(REVB_SYNTH_DIR)/ade_synth.v: private RTL = $(REVB_RTL)
 $(REVB_SYNTH_DIR)/ade_synth.v: $(REVB_DIR)/stamps/synth.sum
 	$(run_synthesis)
 
@@ -64,7 +64,7 @@ include tools/revb_tools.mk
 .PHONY: revb-eco
 revb-eco: $(REVB_FINAL_FILES) $(REVB_FINAL_DIR)/ade.png
 
-$(REVB_DIR)/stamps/eco.sum: STAMP_DIR = $(REVB_DIR)/stamps
+$(REVB_DIR)/stamps/eco.sum: private STAMP_DIR = $(REVB_DIR)/stamps
 $(REVB_DIR)/stamps/eco.sum: $(FINAL_DIR)/ade.def FORCE
 	$(call stamp,$(FINAL_DIR)/ade.def eco/revb_patch.tsv flow/revb_eco.tcl flow/revb_route.py \
 		flow/revb_route.tcl flow/revb_final.tcl tools/revb_tools.mk,$(REVB_ROUTING_LAYERS) $(TOOL_VERSIONS))
