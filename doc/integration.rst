@@ -3,12 +3,13 @@ Chip integration
 
 Each cluster of the chip holds one Treviso-ADE engine, placed as the hardened block ``ade``. The block is 127.98 um wide
 and 165.78 um tall, uses M1 to M7 of the reduced ASAP7 stack and leaves no routing space over it. The layout handed
-over is that of release 1.1 (run P, ``make signoff`` on a clean checkout of commit a2e0bf7, SIGNOFF PASS under the
-release bars). Its DEF and netlist are the same files as those of run O (clean checkout of commit eaac227), the whole
-sign-off run whose figures are recorded. Every figure below names the run that made it. Release 1.1 keeps release
-1.0's outline, pins, power grid and port budgets. Its scan chains follow the clock tree, the header memories are
-clocked ahead of their registers, data cells sit at a higher Vt where slack allows, and spare gates are placed for
-metal-only changes (see Spare cells). The pin section of the DEF is the same as in release 1.0 (run H).
+over is that of release 1.2, revision B: a metal-only change of release 1.1 that adds the holding register bits of
+``STATUS`` and the ``REVISION`` register (see Revision B). Its figures come from run S (``make signoff-record`` on a
+clean checkout, both configurations) and run T (``make signoff`` of the release), and every figure below names the
+run that made it. Release 1.1 (run P, commit a2e0bf7) keeps release 1.0's outline, pins, power grid and port budgets.
+Its scan chains follow the clock tree, the header memories are clocked ahead of their registers, data cells sit at a
+higher Vt where slack allows, and spare gates are placed for metal-only changes (see Spare cells). The pin section of
+the DEF is the same as in release 1.0 (run H), and revision B changes no pin.
 
 Pins
 ----
@@ -303,6 +304,30 @@ groups sit beside each bank's match unit and frame assembler, the allocator and 
 the core. They are named ``spare_gNN_*``, their inputs are tied low through the group's tie cell, their outputs are
 open, and they stay in every view: the netlist ``ade.v`` holds them as unconnected cells. The specification's Spare
 cells section lists the groups and their places, and ``make spare-cells`` counts them on the final layout (run P).
+
+Revision B
+----------
+
+Revision B keeps every cell, its place and its Vt, fill included, and changes wires and vias on M1 to M5 only. M6,
+M7, V5 and V6 are those of release 1.1 (sign-off's frozen check and ``make gds-compare``, run T). The chip can tell
+the revisions apart by the register at 0x3F: 0x0000_0002 in revision B, zero before. Bits 19:16 of ``STATUS`` show
+a bank whose holding register holds a frame (interface note, Registers).
+
+The change uses 28 spare gates of 13 groups (``eco/revb_patch.tsv``, run record ``revision_b_eco.rst``). The other
+712 spare gates and every tie cell stay as in release 1.1, inputs tied and outputs open.
+
+Figures that moved from release 1.1 to revision B:
+
+- Hold at FF, worst end in both modes: +7.6 ps (release 1.1) and +7.9 ps (revision B), the same allocator flop, run S.
+- Setup at SS of the five read data flops that the patch reaches: +202.3 ps at worst, from +265.4 ps, run S.
+- Clock to ``dsp0_valid`` in the hand-off views: 454.5 ps at SS and 249.6 ps at FF (run T), against 446.8 and
+  242.2 ps in release 1.1's views (run P). Revision B's views are written from a database read from its DEF. Release
+  1.1's DEF read the same way gives 454.4 and 249.6 ps, so the patch accounts for 0.1 ps of it and the way the
+  database is read for the rest. We did not find what differs between the two databases.
+
+Setup at SS (+156.8 ps), the workload power (61.146 mW) and the IR drop (2.11% VDD, 2.14% VSS) are those of release
+1.1 to the figures' last digit (run S). The clock tree is unchanged (frozen check). The tables of clock arrival and port
+slack below are release 1.1's (run O) and were not taken again on revision B.
 
 Estimates
 ---------

@@ -211,6 +211,56 @@ Area is the die area. Each run has its record beside this file.
      - 0
      - 21,217
      - ``make_signoff_release.txt``
+   * - Q0
+     - 3
+     - release 1.1, sign-off's slack check alone
+     - +156.8 (sign-off)
+     - 0
+     - +7.6 (sign-off)
+     - 0
+     - 0
+     - 21,217
+     - ``revision_b_eco.rst``
+   * - Q
+     - 3
+     - revision B, sign-off without drc and faults
+     - +156.8 (sign-off)
+     - 0
+     - +7.9 (sign-off)
+     - 0
+     - 20 at branch pins, none in the layout
+     - 21,217
+     - ``revision_b_eco.rst``
+   * - R
+     - 3
+     - revision B, sign-off's drc with seeds 1 to 24
+     - not read
+     - not read
+     - not read
+     - 0
+     - see record
+     - 21,217
+     - ``revision_b_eco.rst``, ``revb_drc_windows.txt``
+   * - S
+     - 3
+     - release 1.1 and revision B, whole sign-off with ``--record``
+     - +156.8 and +156.8 (sign-off)
+     - 0
+     - +7.6 and +7.9 (sign-off)
+     - 0
+     - 0
+     - 21,217
+     - ``signoff_record.txt``
+   * - T
+     - 3
+     - release 1.2, ``make signoff`` of both configurations with the release bars
+     - +156.8 and +156.8 (sign-off)
+     - 0
+     - +7.6 and +7.9 (sign-off)
+     - 0
+     - 0
+     - 21,217
+     - ``make_signoff_release.txt``
 
 Run E is the layout of commit c1c7119: the same flow as run D with the pad
 via on M7 and the header memories 72 nm from the operand memories. It failed
@@ -245,3 +295,14 @@ SIGNOFF PASS with 29 checks (IR drop 2.11% VDD and 2.14% VSS) and wrote
 of commit a2e0bf7, release 1.1: the same DEF as runs N and O, SIGNOFF PASS
 under the release bars with the eight faults planted and the record compared,
 every own check and hand-off check passing (28 min 18 s).
+
+Runs Q0 to T belong to release 1.2, revision B as a metal-only change of
+release 1.1. Run Q0 is sign-off's slack check on release 1.1's layout, so
+that both releases are timed by the same sign-off version. Run Q is revision
+B's layout from the ECO stages of commit ff6e1d9, judged by every sign-off
+check but drc, faults and those that need the sources alone; ``make revb-eco``
+built the same DEF and netlist again. Its router count is that of the scratch
+copy, in which each branch of a tapped net meets its own net at its start pin.
+Runs R are drc runs of revision B with other seeds (``make revb-drc-seeds``).
+Run S is ``make signoff-record`` on a clean checkout of commit 6ba8de5, and run
+T is ``make signoff`` on a clean checkout of the release commit.

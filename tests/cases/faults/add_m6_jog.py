@@ -21,12 +21,21 @@ layout.read(source)
 top = layout.top_cells()[0]
 
 # A 2 um signal jog on M6 near the middle of the top cell, as a router left free to
-# use the held layers would draw it.
+# use the held layers would draw it. It is moved north until it touches no M6 shape,
+# since a jog drawn over a strap would change nothing.
+layer = layout.layer(M6)
+existing = db.Region(top.begin_shapes_rec(layer))
 box = top.bbox()
 width = int(round(0.032 / layout.dbu))
 length = int(round(2.0 / layout.dbu))
+step = int(round(0.1 / layout.dbu))
 centre = box.center()
-top.shapes(layout.layer(M6)).insert(db.Box(centre.x, centre.y, centre.x + length, centre.y + width))
+jog = db.Box(centre.x, centre.y, centre.x + length, centre.y + width)
+while not existing.interacting(db.Region(jog.enlarged(step, step))).is_empty():
+    jog = jog.moved(0, step)
+    if jog.top > box.top:
+        sys.exit("no free place for the M6 jog")
+top.shapes(layer).insert(jog)
 
 base, extension = os.path.splitext(output)
 partial = base + ".partial" + extension
