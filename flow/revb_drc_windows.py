@@ -87,8 +87,12 @@ def main():
     covered = {}
     found = {}
     for folder in sys.argv[4:]:
-        with open(folder + '/report.json') as handle:
-            report = json.load(handle)
+        try:
+            with open(folder + '/report.json') as handle:
+                report = json.load(handle)
+        except (OSError, ValueError):
+            print('run %s: no report, not counted' % folder)
+            continue
         check = report['checks'].get('drc', {})
         seed = report.get('inputs', {}).get('seed', 'default') if isinstance(report.get('inputs'), dict) else 'default'
         clean = check.get('status') == 'pass'
