@@ -346,8 +346,9 @@ Liberty view that stands in for every corner with a 10% derate each way. The fig
 Hand-off items
 --------------
 
-``make handoff`` builds the views into ``build/handoff/`` from the final layout and then checks them (see below). It
-does not run the layout flow, so ``make final`` must have run before. It works on copies of the final files, taken
+``make handoff`` builds the views into ``build/handoff/`` from revision B's layout (``build/revb/final``, with the
+database read from its DEF) and then checks them (see below). It does not run the layout flow, so ``make revb-eco``
+must have run before. It works on copies of the final files, taken
 into ``build/handoff/inputs/``, and refuses a copy that the flow rewrote while it was taken.
 
 .. list-table::
@@ -358,7 +359,7 @@ into ``build/handoff/inputs/``, and refuses a copy that the flow rewrote while i
      - Contents
    * - Layout
      - ``ade.gds``
-     - The final GDS of the flow, unchanged. No shape on M8, M9, V7 or V8 (own check ``gds-layers``, run P).
+     - Revision B's GDS, streamed from its DEF. No shape on M8, M9, V7 or V8 (own check ``gds-layers``, run T).
    * - Abstract
      - ``ade.lef``
      - Macro ``ade`` of class BLOCK, the size of the die, 1648 signal pins, VDD and VSS as their M7 straps, and
@@ -453,9 +454,10 @@ Check of the views
 ------------------
 
 ``make handoff-check`` holds the views to the final layout. It reads both timing views with OpenSTA's
-``read_liberty`` and fails on any fault, and also when it cannot run. The clean-checkout ``make signoff`` of run P gave:
+``read_liberty`` and fails on any fault, and also when it cannot run. The clean-checkout ``make signoff`` of run T, on
+revision B's views, gave:
 
-.. list-table:: Hand-off check, run P
+.. list-table:: Hand-off check, run T
    :header-rows: 1
 
    * - Check
@@ -481,7 +483,7 @@ Check of the views
      - 1648 ports, pass
    * - ``corners``
      - ``dsp0_valid`` clock-to-output larger at SS than at FF
-     - 446.8 ps against 242.2 ps, pass
+     - 454.5 ps against 249.6 ps, pass (release 1.1's views in run P: 446.8 and 242.2 ps)
 
 Before run F the check was run once on bad inputs. An abstract with an added M8 obstruction failed ``abstract_layers``,
 a fast view written from the slow corner failed ``corners``, and a missing fast view failed ``liberty_read_ff`` and

@@ -213,11 +213,44 @@ near it. We did not find the cause.
 Checks
 ------
 
-Run Q (sign-off of revision B without drc, faults and the checks that need
-none of the layout) passed 25 checks: equiv and rtl against the patched
-synthesis and RTL, the bench and gatesim of the patched copy, frozen,
-routing, lvs, slack, electrical, power (61.146 mW, as release 1.1) and IR
-drop (2.11% VDD, 2.14% VSS).
+Run Q (sign-off of revision B without lock, coverage, mutants, drc and faults)
+passed 25 checks. Run S, ``make signoff-record`` on a clean checkout of commit
+6ba8de5, rebuilt release 1.1's DEF equal to run P's (SHA-256 485af0d5...379247)
+and revision B's equal to run Q's, and gave SIGNOFF PASS for both
+configurations: 29 checks for release 1.1 and 30 for revision B, among them
+equiv and rtl against the patched synthesis and RTL, the bench, coverage,
+mutants and gatesim of the patched copy, frozen, routing, lvs, drc with the
+default draw, slack and IR drop.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (run S)
+     - Release 1.1
+     - Revision B
+   * - Setup at SS, hold at FF
+     - +156.8 ps, +7.6 ps
+     - +156.8 ps, +7.9 ps
+   * - Workload power (TT)
+     - 61.1455 mW
+     - 61.1461 mW
+   * - Wire length
+     - 447,392 um
+     - 448,125 um
+   * - Cells at synthesis
+     - 37,601
+     - 37,912
+   * - Standard-cell area
+     - 7,724.95 um2
+     - 7,724.95 um2
+   * - IR drop, VDD and VSS
+     - 2.11%, 2.14%
+     - 2.11%, 2.14%
+
+Revision B's synthesis has 311 more cells, because the new case item makes
+synthesis restructure the read select. The equivalence check compares the
+patched layout with that netlist register by register, so the difference in
+structure does not matter to it.
 
 DRC windows
 -----------

@@ -10,67 +10,69 @@ block is closed flat on ASAP7 with the metal stack cut to M7, at 850 MHz.
 
 <img src="runs/ade_layout.png" width="280" alt="Routed layout of ade">
 
-**Release 1.1.** `make signoff` from a clean checkout of commit a2e0bf7 rebuilt the
-block and gave SIGNOFF PASS under the release bars (every fault of the project
-planted and caught, nothing pending), and the project's own checks and the
-hand-off view checks pass (run P, `runs/make_signoff_release.txt`). The RTL is
-frozen at commit 32fbceb, and the outline with it: a die of 127.98 x 165.78 um
-(21,217 um2). Figures that rest on the SRAMs' abstract, typical-only views
-(timing through the memories, power and IR drop) are estimates.
+**Release 1.2 (revision B).** Revision B adds the holding register bits 19:16
+of `STATUS` and the `REVISION` register at 0x3F (interface note, Registers). It
+is a metal-only change of release 1.1's routed layout: every cell, its place and
+its Vt are as released, and only M1 to M5 and V1 to V4 change. `make signoff`
+from a clean checkout of commit 26f8db9 rebuilt release 1.1's layout,
+equal to the release run's DEF byte for byte, made revision B on it, and gave
+SIGNOFF PASS for both configurations under the release bars: 30 checks for
+release 1.1 and 31 for revision B, every fault of the project planted and
+caught, nothing pending and the record compared. The own checks of both layouts
+and the hand-off checks pass (run T, 70 min, `runs/make_signoff_release.txt`).
+The RTL of release 1.1 is frozen at commit 32fbceb,
+and the outline with it: a die of 127.98 x 165.78 um (21,217 um2). Figures
+that rest on the SRAMs' abstract, typical-only views (timing through the
+memories, power and IR drop) are estimates.
 
-Release 1.1 is a new layout of the same RTL, outline, pins and port budgets as
-release 1.0 (commit f72b699). It changes:
+Revision B changes, from release 1.1 (commit a2e0bf7):
 
-- the scan chains, stitched again along the clock tree, so that 94% of the
-  links join flops of one leaf buffer (28% before);
-- the header memories' clock, taken about 64 ps ahead of their registers;
-- hold repair from the tree on, which mends only the ends under the margin;
-- setup repair, aimed at 60 ps on estimated wires and 162 ps on the routed
-  ones, towards the 150 ps target at SS;
-- leakage recovery after the post-route repair, which moves data cells to a
-  higher Vt where slack allows;
-- 74 groups of spare gates for metal-only changes.
+- the RTL, bench and reference model, as patches in `eco/` that `make`
+  applies to a copy in `build/revb`; `rtl/`, `tb/` and `model/` stay as
+  released;
+- the layout, by the patch table `eco/revb_patch.tsv`: 28 spare gates of 13
+  groups, ten tapped nets wired on M1 to M5, five moved flop inputs;
+- routing of the patch's 56 nets on M2 to M5 with every other wire held, so
+  that M6, M7, V5 and V6 are unchanged;
+- its own sign-off configuration, `signoff/ade_revb.toml`, with the same
+  limits and a `[frozen]` table that starts from release 1.1's final DEF.
 
-| Figure | Release 1.0 (run H) | Release 1.1 (run O) |
-|---|---|---|
-| Hold buffers: scan links, SRAM inputs, function paths, mixed | 2,362, 430, 649, 5 (3,446) | 18, 0, 413, 0 (431) |
-| Standard-cell area without spares | 7,881.6 um2 | 7,654.9 um2 (7,725.0 with the spares' 70.1 um2) |
-| Workload power (TT) | 61.153 mW | 61.146 mW |
-| Standard-cell leakage at SS 100 C, same workload | 0.238 mW | 0.172 mW |
-| Setup at SS, hold at FF (both modes) | +166.1 ps, +7.6 ps | +156.8 ps, +7.6 ps |
-| SLVT share | 2.5% | 0.8% |
-
-The record is `runs/area_power_recovery.rst` (hold buffers by kind, Vt mix,
-power by group and the worst paths). The hold buffer counts come from
-`make reports` and the power by group from `make power-groups`, both on the
-layout of runs N and O, which is the same DEF as run P's.
+Release 1.1 was a new layout of the release 1.0 RTL (commit f72b699): scan
+chains along the clock tree, the header memories clocked early, setup repair
+towards the 150 ps target, leakage recovery and 74 groups of spare gates
+(`runs/area_power_recovery.rst`).
 
 ## Targets and results
 
-Figures come from run O in `runs/runs.rst` (`make signoff-record` on a clean
-checkout of commit eaac227), whose DEF run P rebuilt byte for byte, and from
-run P, the `make signoff` above, as the last column says.
+Figures come from run S in `runs/runs.rst` (`make signoff-record` on a clean
+checkout of commit 6ba8de5, both configurations) and from run T, the
+`make signoff` above, as the last column says. The records are
+`runs/revision_b_eco.rst` and `runs/area_power_recovery.rst`.
 
-| Target | Limit | Result | Run |
-|---|---|---|---|
-| Clock `clk_core` | 1.176 ns | setup slack +156.8 ps at SS, hold slack +7.6 ps at FF, both modes | sign-off, run O |
-| Clock `clk_cfg` | 5.0 ns, asynchronous | met in both modes | sign-off, run O |
-| Setup margin at SS | at least 150 ps | +156.8 ps | sign-off, run O |
-| Hold margin at FF | at least 5 ps, both modes | +7.6 ps | sign-off, run O |
-| Messages per cycle, workload | at least 1.98 | 2.000 | bench `workload` |
-| Frames per cycle, workload | at least 0.495 | 0.500 | bench `workload` |
-| Latency, last operand to first beat, counted as in the interface note | at most 13 | 12 for four operands two per cycle, 10 for a lone last operand | bench `latency` |
-| Size at first synthesis | about 48,000 planned | 37,601 cells (see the specification, Size) | synthesis |
-| SLVT share | at most 35% | 0.8% of 44,869 cells | own check `vt-mix`, run P |
-| Starting utilization | 48% | 48% at the floorplan | placed-design checks |
-| Static IR drop | at most 2.5% per rail | 2.11% VDD, 2.14% VSS (estimate: macro power from abstract models) | sign-off, run O |
-| Layers above M7 in the GDS | none | none | own check `gds-layers`, run P |
-| Spare cells | about 1% of standard-cell area | 74 groups, 70.1 um2, 0.95% | own check `spare-cells`, run P |
+| Target | Limit | Release 1.1 | Revision B | Run |
+|---|---|---|---|---|
+| Clock `clk_core` | 1.176 ns | met | met | sign-off, run S |
+| Clock `clk_cfg` | 5.0 ns, asynchronous | met in both modes | met in both modes | sign-off, run S |
+| Setup margin at SS | at least 150 ps | +156.8 ps | +156.8 ps | sign-off, run S |
+| Hold margin at FF | at least 5 ps, both modes | +7.6 ps | +7.9 ps | sign-off, run S |
+| Messages per cycle, workload | at least 1.98 | 2.000 | 2.000 | bench `workload` |
+| Frames per cycle, workload | at least 0.495 | 0.500 | 0.500 | bench `workload` |
+| Latency, last operand to first beat, counted as in the interface note | at most 13 | 12 (10 for a lone last operand) | 12 | bench `latency` |
+| Size at first synthesis | about 48,000 planned | 37,601 cells (see the specification, Size) | 37,912 cells | synthesis |
+| SLVT share | at most 35% | 0.8% of 44,869 cells | the same cells | own check `vt-mix`, run T |
+| Static IR drop | at most 2.5% per rail | 2.11% VDD, 2.14% VSS | 2.11% VDD, 2.14% VSS | sign-off, run S (estimate: macro power from abstract models) |
+| Workload power (TT) | stated | 61.146 mW | 61.146 mW | sign-off, run S |
+| Standard-cell area with spares | unchanged in revision B | 7,725.0 um2 | 7,725.0 um2 | sign-off, run S |
+| Layers above M7 in the GDS | none | none | none | own check `gds-layers`, run T |
+| Spare cells | about 1% of standard-cell area | 74 groups, 70.1 um2, 0.95% | 28 gates of 13 groups in use, the other 712 tied and open | own check `spare-cells`, run T |
+| Revision B: cells added, removed, moved, resized | 0 | | 0, 0, 0, 0 | sign-off `frozen`, run S |
+| Revision B: M6, M7, V5, V6 | unchanged | | unchanged | sign-off `frozen`, own check `gds-compare`, run T |
+| Revision B: nets routed again | the patch's 56 | | 56 | sign-off `frozen`, run S |
 
 ## Hand-off
 
-`make handoff` (part of `make signoff`) builds these from the final layout into
-`build/handoff/` and checks them against it. The integration notes
+`make handoff` (part of `make signoff`) builds these from revision B's layout
+into `build/handoff/` and checks them against it. The integration notes
 ([doc/integration.rst](doc/integration.rst)) describe each item.
 
 | Item | Files |
@@ -87,22 +89,25 @@ run P, the `make signoff` above, as the last column says.
 
 | Item | State |
 |---|---|
-| Specification, interface note, review table | written; every review finding names its covering test or run |
-| RTL, all units at full size, `ASM_BUFFERS` = 3 | passes all 12 bench runs; coverage 100% of lines, 99.5% of branches; mutants 30 of 30 and 19 of 20 caught |
+| Specification, interface note, review table | written; every review finding names its covering test or run, DR15 to DR19 for revision B |
+| RTL, all units at full size, `ASM_BUFFERS` = 3 | release 1.1: passes all 12 bench runs; coverage 100% of lines, 99.5% of branches; mutants 30 of 30 and 19 of 20 caught |
+| Revision B RTL, bench and model | patches in `eco/`; the patched copy passes all 12 bench runs, with the same coverage and mutant figures (run T) |
 | Murphi models | pass (9.0 and 9.5 million states); each broken rule fails |
 | Flow to routed GDS on M2 to M7 | no overflow, no router violations, timing met at both corners in both modes |
-| Post-route repair | `flow/eco.tcl` in `make final`: rounds of hold, setup and limit repair on the routed wires, then the leakage step (`runs/post_route_repair.rst`, `runs/area_power_recovery.rst`) |
-| Scan chains along the clock tree | 18 scan-link hold buffers, against 2,362 in release 1.0 |
-| Spare cells | 74 groups placed and checked by `make spare-cells` |
-| Whole sign-off, release bars | SIGNOFF PASS under the release bars (run P); the pending list is empty |
-| Project faults | 8 listed in `signoff/ade.toml` (4 bench, 4 own checks), each planted by sign-off and caught |
-| Own checks | scan shift through 16 chains, four-state reset (RTL, synthesis, final), SLVT share, GDS layers, clock tree, spare cells: all pass (run P) |
+| Release 1.1 layout | `make final` builds it again equal to the release run's DEF (`make release-1.1-check`) |
+| Revision B layout | `make revb-eco`: 28 spare gates, 56 nets routed on M2 to M5, M6, M7, V5 and V6 unchanged, no cell added, removed, moved or resized |
+| Whole sign-off, release bars | SIGNOFF PASS for both configurations (run T); both pending lists are empty |
+| Project faults | 8 in `signoff/ade.toml`, and the same 8 and an M6 jog in `signoff/ade_revb.toml`, each planted in what its configuration reads and caught |
+| Own checks | scan shift through 16 chains, four-state reset (RTL, synthesis, final), SLVT share, GDS layers, clock tree, spare cells on both layouts, and the layer comparison of revision B: all pass (run T) |
 | RTL freeze and outline | frozen at commit 32fbceb; die 127.98 x 165.78 um, set in `flow/config.mk` and held by the locked limits |
-| Testbench lock | the released testbench, reference model, memory and clock-gate models are locked; the project's copies equal them and sign-off's lock check passes |
-| Hand-off views | built by `make handoff` from the repaired layout and checked against it |
+| Testbench lock | the released testbench, reference model, memory and clock-gate models are locked; the project's copies equal them and sign-off's lock check passes for both configurations |
+| Hand-off views | built by `make handoff` from revision B's layout and checked against it |
 
 Open or estimated:
 
+- Sign-off's drc checks 45 of the die's 221 windows in a run. The drc runs of
+  revision B with other seeds (runs R) drew DRC_WINDOWS_SUMMARY
+  (`runs/revb_drc_windows.txt`).
 - Timing and IR figures of paths through the SRAMs rest on their abstract,
   typical-only views and are estimates.
 - Sign-off adds the specification's macro power (3.5 and 2.5 mW) to each
@@ -115,10 +120,11 @@ Open or estimated:
 - About 320 hold buffers sit on the message inputs, whose locked budget allows
   a minimum input delay of 0 ps. An earlier clock for the registers that
   capture them was not tried.
-- The workload power is 0.007 mW under release 1.0's and the setup slack 6.8 ps
-  over the target, both narrow. The scan links are 2.3 times as long as in
-  release 1.0 (36,131 against 15,535 um), which costs 0.024 mW of register
-  switching.
+- The setup slack is 6.8 ps over the target in both releases. The scan links
+  are 2.3 times as long as in release 1.0 (36,131 against 15,535 um).
+- The hand-off views of revision B give 7 ps more clock to output than release
+  1.1's, because they are written from a database read from the DEF
+  (integration notes, Revision B). The cause within that database was not found.
 - The flow's own extraction reads hold up to 2.9 ps better than sign-off's. The
   post-route repair aims 4 ps over the flow's margin to cover it.
 
@@ -131,10 +137,12 @@ step. `build/` is the build folder.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command of CI: sign-off's lock, design, bench, coverage and mutants checks, the flow through placement with its checks, equivalence of the placed netlist with the RTL, the early sign-off run on the placed design, and the four-state reset checks |
-| `make final` | Synthesis to the routed GDS, DEF and netlist in `build/final` |
-| `make signoff` | The whole flow, the whole sign-off run under the release bars, the project's own checks, the workload power by group and the hand-off views |
-| `make signoff-record` | A whole sign-off run that writes its figures to `runs/signoff.csv` |
+| `make ci` | The test command of CI: sign-off's lock, design, bench, coverage and mutants checks of release 1.1, lock, design and bench of revision B's patched copy, the flow through placement with its checks, equivalence of the placed netlist with the RTL, the early sign-off run on the placed design, and the four-state reset checks |
+| `make final` | Release 1.1: synthesis to the routed GDS, DEF and netlist in `build/final` |
+| `make revb-eco` | Revision B: the patched copy, its synthesis, and the metal-only change of `build/final` into `build/revb/final` |
+| `make signoff` | Both layouts, the whole sign-off run of each configuration under the release bars, the own checks of each, the workload power by group and the hand-off views of revision B |
+| `make signoff-record` | A whole sign-off run of each configuration that writes its figures to `runs/signoff.csv` |
+| `make revb-drc-seeds`, `make revb-drc-windows` | Sign-off's drc on revision B with other seeds, and the windows of the patch that each clean run drew |
 | `make reports`, `make port-timing`, `make power-groups` | Timing and cell figures of each routed stage, hold buffers by kind, scan links by clock path, port slack from sign-off's parasitics, and workload power by group |
 | `make model` | The Murphi models of the frame protocol and the bank pipeline (not in CI) |
 
