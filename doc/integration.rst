@@ -327,7 +327,9 @@ Figures that moved from release 1.1 to revision B:
 
 Setup at SS (+156.8 ps), the workload power (61.146 mW) and the IR drop (2.11% VDD, 2.14% VSS) are those of release
 1.1 to the figures' last digit (run S). The clock tree is unchanged (frozen check). The tables of clock arrival and port
-slack below are release 1.1's (run O) and were not taken again on revision B.
+slack below are release 1.1's (run O). The port script on run T's parasitics of both layouts gives every group of
+ports within 1.8 ps of release 1.1 at SS and 0.3 ps at FF, the worst hold at a port (``core_credit[3]``) 0.3 ps
+better. We did not find why ports far from the patch move by that much.
 
 Estimates
 ---------

@@ -233,12 +233,12 @@ Area is the die area. Each run has its record beside this file.
      - ``revision_b_eco.rst``
    * - R
      - 3
-     - revision B, sign-off's drc with seeds 1 to 24
+     - revision B, sign-off's drc with seeds 1 to 20 and 25 to 30
      - not read
      - not read
      - not read
      - 0
-     - see record
+     - 0 markers in each run
      - 21,217
      - ``revision_b_eco.rst``, ``revb_drc_windows.txt``
    * - S

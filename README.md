@@ -106,8 +106,11 @@ into `build/handoff/` and checks them against it. The integration notes
 Open or estimated:
 
 - Sign-off's drc checks 45 of the die's 221 windows in a run. The drc runs of
-  revision B with other seeds (runs R) drew DRC_WINDOWS_SUMMARY
-  (`runs/revb_drc_windows.txt`).
+  revision B with 26 other seeds (runs R) were all clean and drew windows
+  holding 97.2% of the patch's sample points (`runs/revb_drc_windows.txt`).
+  The top-row window at x = 98 to 109 um, with two used gates of group 72 and
+  the wires of read data bit 17, was never drawn, so DRC of that part of the
+  patch is not signed off by a drawn window.
 - Timing and IR figures of paths through the SRAMs rest on their abstract,
   typical-only views and are estimates.
 - Sign-off adds the specification's macro power (3.5 and 2.5 mW) to each
