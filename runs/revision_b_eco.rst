@@ -6,7 +6,7 @@ Revision B adds the holding register bits 19:16 of ``STATUS`` and the
 release 1.1's routed layout (commit a2e0bf7, run P) in spare gates and wires
 below M6. Every cell, its place and its Vt stay as released, fill included.
 This record covers the patch, its routing, its timing and the checks of the
-layout. The runs are Q to T in ``runs.rst``.
+layout. The runs are Q0 to T in ``runs.rst``.
 
 The change
 ----------
