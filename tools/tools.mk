@@ -24,7 +24,7 @@ endef
 REPAIR_HOLD_ARGS := -hold_missed_only
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-	DESIGN_CONFIG=$(abspath flow/config.mk) REPAIR_HOLD_ARGS='$(REPAIR_HOLD_ARGS)' \
+	DESIGN_CONFIG=$(abspath $(FLOW_CONFIG)) REPAIR_HOLD_ARGS='$(REPAIR_HOLD_ARGS)' \
 	OPENROAD_EXE=$(LAYPNR) YOSYS_EXE=$(YOSYS) NUM_CORES=$(TOOL_THREADS) \
 	WORK_HOME=$(ORFS_HOME) PLATFORM_DIR=$(PLATFORM_DIR) \
 	SYNTH_NETLIST_FILES=$(abspath $(SYNTH_DIR)/ade_synth.v) SDC_FILE=$(abspath $(SDC)) \
@@ -144,7 +144,7 @@ endef
 # constraints read against the built tree.
 define run_stage_report
 	@mkdir -p $(dir $(3))
-	$(call logged,for mode_sdc in $(SDC) constraints/ade_shift.sdc; do env \
+	$(call logged,for mode_sdc in $(SDC) $(SHIFT_SDC); do env \
 		REPORT_DB=$(1) \
 		REPORT_PARASITICS=$(2) \
 		REPORT_SDC=$$mode_sdc \
