@@ -22,20 +22,22 @@ include tools/tools.mk
 # INPUTS
 RTL := $(wildcard rtl/*_pkg.sv) $(filter-out %_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 SDC := constraints/ade_func.sdc
+SHIFT_SDC := constraints/ade_shift.sdc
+FLOW_CONFIG := flow/config.mk
 
 # Synthesis also bars the scan flops, which only the swap after the floorplan may use.
 SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* SDF*
 FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4*
 
 FLOORPLAN_SCRIPTS := $(addprefix flow/,floorplan.tcl pins.tcl scan_swap.tcl macros.tcl \
-	tapcell.tcl pdn.tcl supply_check.tcl) $(wildcard flow/bump_sources.*)
+	tapcell.tcl pdn.tcl supply_check.tcl) $(wildcard flow/bump_sources.*) $(FLOORPLAN_EXTRA_SCRIPTS)
 PLACE_SCRIPTS := $(addprefix flow/,constraints_check.tcl supply_check.tcl global_place_post.tcl \
 	scan_stitch.tcl spare_cells.tcl)
 CTS_SCRIPTS := $(addprefix flow/,cts_prepare.tcl cts.tcl scan_restitch.tcl)
 
-# A stage's stamp holds flow/config.mk only up to the heading of the first later
+# A stage's stamp holds the flow's configuration only up to the heading of the first later
 # section, so that settings of later stages do not redo it.
-config_before = $(shell sed '/^# $(1)$$/,$$d' flow/config.mk | sha256sum | cut -c1-16)
+config_before = $(shell sed '/^# $(1)$$/,$$d' $(FLOW_CONFIG) | sha256sum | cut -c1-16)
 
 # CONTENT STAMPS
 # A stamp holds the sums of a stage's inputs and settings, and is rewritten only when
@@ -124,7 +126,7 @@ FINAL_FILES := $(addprefix $(FINAL_DIR)/ade.,def gds v)
 final: $(FINAL_FILES) $(FINAL_DIR)/ade.png $(FLOW_DIR)/scan_chains.txt
 
 $(STAMP_DIR)/final.sum: $(RESULTS)/5_route.odb FORCE
-	$(call stamp,$(STAMP_DIR)/route.sum flow/eco.tcl flow/leakage_recovery.tcl flow/final.tcl flow/config.mk $(SDC),)
+	$(call stamp,$(STAMP_DIR)/route.sum flow/eco.tcl flow/leakage_recovery.tcl flow/final.tcl $(FLOW_CONFIG) $(SDC),)
 
 $(FINAL_FILES) &: $(STAMP_DIR)/final.sum
 	$(run_final)
@@ -213,10 +215,10 @@ timing: $(FLOW_DIR)/ade_timing_global_place.txt $(FLOW_DIR)/ade_timing_placed.tx
 .PHONY: floorplan-targets
 floorplan-targets: $(FLOW_DIR)/floorplan_targets.txt
 
-$(FLOW_DIR)/floorplan_targets.txt: $(FLOW_DIR)/ade_placed.def checks/floorplan_targets.tcl flow/config.mk
+$(FLOW_DIR)/floorplan_targets.txt: $(FLOW_DIR)/ade_placed.def checks/floorplan_targets.tcl $(FLOW_CONFIG)
 	$(call logged,env \
 		CHECK_LEFS="$(call orfs_value,TECH_LEF) $(call orfs_value,SC_LEF) $(call orfs_value,ADDITIONAL_LEFS)" \
-		CHECK_DEF=$< CHECK_CONFIG=flow/config.mk CHECK_SYNTH_COUNTS=$(SYNTH_DIR)/ade_synth_counts.txt \
+		CHECK_DEF=$< CHECK_CONFIG=$(FLOW_CONFIG) CHECK_SYNTH_COUNTS=$(SYNTH_DIR)/ade_synth_counts.txt \
 		openroad -exit -no_init -no_splash checks/floorplan_targets.tcl,$@)
 	@grep -E '^(PASS|FAIL)' $@
 
@@ -231,6 +233,7 @@ $(EQUIVALENCE_DIR)/equivalence.json: $(EQUIVALENCE_DIR)/reference/ade_reference.
 
 include checks/checks.mk
 include flow/revb.mk
+include flow/grade.mk
 include flow/handoff.mk
 
 # SIGN-OFF

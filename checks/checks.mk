@@ -52,7 +52,7 @@ clock-tree:
 # remakes nothing, so it can judge a copy of the DEF.
 floorplan-targets-check:
 	$(call run_check,floorplan_targets,env CHECK_LEFS="$(check_lefs)" CHECK_DEF=$(CHECKED_PLACED_DEF) \
-		CHECK_CONFIG=flow/config.mk CHECK_SYNTH_COUNTS=$(SYNTH_DIR)/ade_synth_counts.txt \
+		CHECK_CONFIG=$(FLOW_CONFIG) CHECK_SYNTH_COUNTS=$(SYNTH_DIR)/ade_synth_counts.txt \
 		timeout 1800 openroad -exit -no_init -no_splash -threads $(CHECK_THREADS) checks/floorplan_targets.tcl)
 
 .PHONY: spare-cells

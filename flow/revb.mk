@@ -76,3 +76,14 @@ $(REVB_FINAL_DIR)/ade.png: $(REVB_FINAL_DIR)/ade.def flow/picture.tcl
 	$(call logged,env QT_QPA_PLATFORM=offscreen \
 		PICTURE_LEFS="$(call orfs_value,TECH_LEF) $(call orfs_value,SC_LEF) $(call orfs_value,ADDITIONAL_LEFS)" \
 		PICTURE_DEF=$< PICTURE=$@ openroad -exit -no_init -no_splash flow/picture.tcl,$(REVB_ECO_DIR)/picture.log)
+
+# Revision B's DEF must come out of the ECO stage byte for byte as in release 1.2.
+# The checksum is that of run T's DEF.
+REVB_DEF_SHA256 := 28f81769924e7e1465ea5c2c86384ead4c710c04f1f5a155bce90ae76192f6be
+
+.PHONY: revb-check
+revb-check: $(REVB_FINAL_DIR)/ade.def
+	@sum=$$(sha256sum $< | cut -d' ' -f1); \
+	if [ "$$sum" = "$(REVB_DEF_SHA256)" ]; then \
+		echo "PASS revb_def: $< equals release 1.2's DEF ($$sum)"; \
+	else echo "FAIL revb_def: $< has $$sum, release 1.2's DEF has $(REVB_DEF_SHA256)"; exit 1; fi
