@@ -33,7 +33,7 @@ FLOORPLAN_SCRIPTS := $(addprefix flow/,floorplan.tcl pins.tcl scan_swap.tcl macr
 	tapcell.tcl pdn.tcl supply_check.tcl) $(wildcard flow/bump_sources.*) $(FLOORPLAN_EXTRA_SCRIPTS)
 PLACE_SCRIPTS := $(addprefix flow/,constraints_check.tcl supply_check.tcl global_place_post.tcl \
 	scan_stitch.tcl spare_cells.tcl)
-CTS_SCRIPTS := $(addprefix flow/,cts_prepare.tcl cts.tcl scan_restitch.tcl)
+CTS_SCRIPTS := $(addprefix flow/,cts_prepare.tcl cts.tcl scan_restitch.tcl) $(CTS_EXTRA_SCRIPTS)
 
 # A stage's stamp holds the flow's configuration only up to the heading of the first later
 # section, so that settings of later stages do not redo it.
@@ -316,7 +316,8 @@ signoff: final $(FLOW_DIR)/ade_placed.def $(REVB_INPUTS)
 
 # CI
 .PHONY: ci ci-flow
-ci: signoff-function signoff-function-revb ci-flow signoff-early four-state-rtl four-state-synth
+ci: signoff-function signoff-function-revb signoff-function-1g ci-flow signoff-early signoff-early-1g \
+	four-state-rtl four-state-synth
 
 ci-flow: place floorplan-targets equivalence timing $(FLOW_DIR)/ade_placed.png
 

@@ -13,6 +13,7 @@ SIGNOFF_PARASITICS ?= $(BUILD)/signoff/ade/parasitics
 SIGNOFF_OUT ?= $(BUILD)/signoff/ade
 CHECKED_SYNTH_NETLIST ?= $(SYNTH_DIR)/ade_synth.v
 SPARE_PATCH ?=
+POWER_LIMITS ?= signoff/ade.limits.toml
 STOCK_LAYER_MAP := $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt
 
 include tools/checks_tools.mk
@@ -77,7 +78,7 @@ power-groups:
 	$(call run_check,power_groups,env CHECK_LEFS="$(check_lefs)" CHECK_DEF=$(CHECKED_DEF) \
 		CHECK_LIBS="$(call orfs_value,SLOW_LIB_FILES)" CHECK_SDC=$(SDC) \
 		CHECK_SYNTH_NETLIST=$(CHECKED_SYNTH_NETLIST) CHECK_SIGNOFF_OUT=$(SIGNOFF_OUT) \
-		CHECK_POWER_LIMITS=signoff/ade.limits.toml \
+		CHECK_POWER_LIMITS=$(POWER_LIMITS) \
 		timeout 1800 openroad -exit -no_init -no_splash -threads 4 flow/power_groups.tcl)
 	@sed -n '/^group /,/^$$/p' $(CHECKS_DIR)/power_groups.log
 

@@ -42,7 +42,7 @@ export PDN_TCL = $(DESIGN_DIR)/pdn_1g.tcl
 # it, and the pitch of the M6 pairs.
 export GRID_SPINE_STRAPS ?= 4
 export GRID_CROSS_STRAPS ?= 8
-export GRID_M6_PITCH ?= 5.4
+export GRID_M6_PITCH ?= 2.7
 export POST_PDN_TCL = $(DESIGN_DIR)/supply_check.tcl
 
 # ROUTING LAYERS
@@ -70,7 +70,11 @@ export HOLD_SLACK_MARGIN = 5
 export PRE_CTS_TCL = $(DESIGN_DIR)/cts_prepare.tcl
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -no_inverters -max_skew 40 -max_slew 60
 export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL = $(DESIGN_DIR)/cts.tcl
+export POST_CTS_TCL = $(DESIGN_DIR)/cts_1g.tcl
+# The mean clock arrival at the port registers is release 1.1's: the register port's
+# small clock gets a flat tree, and the core clock's root gets buffers.
+export CLOCK_FLAT_TREE ?= clk_cfg BUFx16f_ASAP7_75t_R
+export CLOCK_ROOT_TRIM ?= clk_core BUFx4_ASAP7_75t_R,BUFx4_ASAP7_75t_R
 # The flow unsets SDC_FILE before this stage, so the constraints reach cts.tcl under a name of their own.
 export FLOW_SDC_FILE = $(SDC_FILE)
 # The chains are stitched again along the built tree, ahead of the repair.

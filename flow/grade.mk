@@ -25,7 +25,63 @@ grade-sources: revb-sources
 # folder, settings and RTL: make grade-final, grade-reports, grade-floorplan-targets.
 GRADE_MAKE = $(MAKE) --no-print-directory BUILD=$(GRADE_DIR) FLOW_CONFIG=$(GRADE_CONFIG) \
 	SDC=$(GRADE_SDC) SHIFT_SDC=$(GRADE_SHIFT_SDC) RTL="$(REVB_RTL)" PLATFORM_DIR=$(PLATFORM_DIR) \
-	FLOORPLAN_EXTRA_SCRIPTS="flow/pdn_1g.tcl flow/bump_plan_1g.tcl"
+	FLOORPLAN_EXTRA_SCRIPTS="flow/pdn_1g.tcl flow/bump_plan_1g.tcl" CTS_EXTRA_SCRIPTS=flow/cts_1g.tcl
 
 grade-%: grade-sources FORCE
 	$(GRADE_MAKE) $*
+
+GRADE_FINAL_DIR := $(GRADE_DIR)/final
+GRADE_PLACED_DEF := $(GRADE_DIR)/flow/ade_placed.def
+
+.PHONY: grade-placed-def
+grade-placed-def: grade-sources
+	$(GRADE_MAKE) $(GRADE_PLACED_DEF)
+
+# BUMP SOURCES
+# Sign-off feeds the grid at the bump points that the grade's plan puts on its M7
+# straps. The file is generated from the grade's DEF with the grid settings of its
+# flow configuration, and the check makes it again and compares.
+GRADE_BUMPS := signoff/ade_1g_bumps.toml
+grid_setting = $(shell sed -n 's/^export $(1) ?= //p' $(GRADE_CONFIG))
+GRADE_BUMP_PLAN = env GRID_SPINE_STRAPS=$(call grid_setting,GRID_SPINE_STRAPS) \
+	GRID_CROSS_STRAPS=$(call grid_setting,GRID_CROSS_STRAPS) tclsh flow/bump_plan_1g.tcl
+
+.PHONY: grade-bumps grade-bumps-check
+grade-bumps:
+	$(GRADE_BUMP_PLAN) $(GRADE_FINAL_DIR)/ade.def $(GRADE_BUMPS)
+
+grade-bumps-check:
+	@mkdir -p $(GRADE_DIR)/checks
+	@$(GRADE_BUMP_PLAN) $(GRADE_FINAL_DIR)/ade.def $(GRADE_DIR)/checks/bumps.toml > /dev/null
+	@if cmp -s $(GRADE_DIR)/checks/bumps.toml $(GRADE_BUMPS); then \
+		echo "PASS grade_bumps: $(GRADE_BUMPS) is the plan of $(GRADE_FINAL_DIR)/ade.def"; \
+	else echo "FAIL grade_bumps: $(GRADE_BUMPS) differs from the plan of $(GRADE_FINAL_DIR)/ade.def, run make grade-bumps"; exit 1; fi
+
+# SIGN-OFF OF THE GRADE
+# The grade is judged without the release bars while its pending rows stand, so the
+# run passes on SIGNOFF PASS or on SIGNOFF OPEN, in which every failure is a listed
+# pending row.
+GRADE_SIGNOFF_CONFIG := signoff/ade_1g.toml
+
+.PHONY: signoff-function-1g signoff-early-1g signoff-run-1g own-checks-1g power-groups-1g grade-clock-arrival
+signoff-function-1g: grade-sources
+	signoff run $(GRADE_SIGNOFF_CONFIG) --only lock,design --out $(SIGNOFF_DIR)/function_1g
+
+signoff-early-1g: grade-synth
+	signoff run $(GRADE_SIGNOFF_CONFIG) --early $(GRADE_DIR)/synth/ade_synth.v --out $(SIGNOFF_DIR)/early_1g
+
+signoff-run-1g: grade-final grade-placed-def
+	@mkdir -p $(SIGNOFF_DIR)
+	signoff run $(GRADE_SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(SIGNOFF_DIR)/ade_1g | tee $(SIGNOFF_DIR)/ade_1g.log
+	@grep -qE '^SIGNOFF (PASS|OPEN) ' $(SIGNOFF_DIR)/ade_1g.log
+
+own-checks-1g:
+	$(GRADE_MAKE) own-checks SIGNOFF_PARASITICS=$(abspath $(SIGNOFF_DIR))/ade_1g/parasitics
+
+power-groups-1g:
+	$(GRADE_MAKE) power-groups SIGNOFF_OUT=$(abspath $(SIGNOFF_DIR))/ade_1g POWER_LIMITS=signoff/ade_1g.limits.toml
+
+# The chip balances its tree to release 1.1's arrival at the port registers.
+grade-clock-arrival:
+	$(call run_check,clock_arrival,$(PYTHON_EXE) checks/clock_arrival.py \
+		$(SIGNOFF_DIR)/ade_1g/report.json $(SIGNOFF_DIR)/ade/report.json)
