@@ -284,10 +284,13 @@ revb-drc-seeds: $(REVB_INPUTS)
 			--out $(SIGNOFF_DIR)/ade_revb_drc_$$seed | grep -E '^(PASS|FAIL|ERROR) +drc'; \
 	done
 
+# Run folders only: the trailing slash keeps the logs beside them out.
+REVB_DRC_RUNS ?= $(wildcard $(SIGNOFF_DIR)/ade_revb/ $(SIGNOFF_DIR)/ade_revb_drc_*/ $(SIGNOFF_DIR)/drc_*/)
+
 revb-drc-windows:
 	@mkdir -p $(REVB_DIR)/reports
-	$(PYTHON_EXE) flow/revb_drc_windows.py $(REVB_ECO_DIR)/routed.def $(REVB_FINAL_DIR)/ade.def eco/revb_patch.tsv \
-		$(wildcard $(SIGNOFF_DIR)/ade_revb $(SIGNOFF_DIR)/ade_revb_drc_*) | tee $(REVB_DIR)/reports/drc_windows.txt
+	$(PYTHON_EXE) flow/revb_drc_windows.py $(REVB_ECO_DIR)/routed.def $(REVB_FINAL_DIR)/ade.def \
+		$(REVB_FINAL_DIR)/ade.gds eco/revb_patch.tsv $(REVB_DRC_RUNS) | tee $(REVB_DIR)/reports/drc_windows.txt
 
 .PHONY: four-state-rtl-revb
 four-state-rtl-revb: revb-sources
