@@ -274,7 +274,8 @@ signoff-record: final $(FLOW_DIR)/ade_placed.def $(REVB_INPUTS)
 # Sign-off's drc draws a fifth of the die's windows, so a run of revision B sees
 # only some of the patch. Runs with other seeds draw other windows, and the window
 # report lists which windows hold the patch and which clean run drew each.
-REVB_DRC_SEEDS ?= 1 2 3 4
+# These seeds together draw every grid window that holds the patch.
+REVB_DRC_SEEDS ?= 2 3 5 6 7 10 47
 REVB_DRC_CORES ?= 3
 
 .PHONY: revb-drc-seeds revb-drc-windows

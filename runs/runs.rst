@@ -233,7 +233,7 @@ Area is the die area. Each run has its record beside this file.
      - ``revision_b_eco.rst``
    * - R
      - 3
-     - revision B, sign-off's drc with seeds 1 to 20 and 25 to 30
+     - revision B, sign-off's drc with seeds 1 to 20 and 25 to 32
      - not read
      - not read
      - not read
@@ -261,6 +261,16 @@ Area is the die area. Each run has its record beside this file.
      - 0
      - 21,217
      - ``make_signoff_release.txt``
+   * - R2
+     - 3
+     - revision B, sign-off's drc with seeds 37 to 48, all but seed 47 cut off after their draw
+     - not read
+     - not read
+     - not read
+     - 0
+     - 0 violations in seed 47, the only one finished
+     - 21,217
+     - ``revision_b_eco.rst``, ``revb_drc_windows.txt``
 
 Run E is the layout of commit c1c7119: the same flow as run D with the pad
 via on M7 and the header memories 72 nm from the operand memories. It failed
@@ -306,3 +316,14 @@ copy, in which each branch of a tapped net meets its own net at its start pin.
 Runs R are drc runs of revision B with other seeds (``make revb-drc-seeds``).
 Run S is ``make signoff-record`` on a clean checkout of commit 6ba8de5, and run
 T is ``make signoff`` on a clean checkout of the release commit.
+
+Runs R2 are drc runs of revision B with seeds 37 to 48, two at a time, each
+with its own output folder. The window report now places the patch on
+sign-off's grid of 13 by 17 windows, and runs R had drawn 48 of the 49 windows
+that hold it. A run whose draw missed the last one, window 10,16 at the top
+edge with the five used gates of group 72, was stopped once its window GDS
+files were read. Eleven seeds (37 to 46 and 48) were cut off that way. Seed 47
+drew it and finished clean (1,142 s, 0 drc violations), so every window of the patch
+has now been drawn by a clean run. Seeds 21, 22 and 33 to 36 of runs R have no
+report and are not counted, and run Q's drc is not counted because it checked
+an earlier stream of the GDS.

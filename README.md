@@ -105,12 +105,11 @@ into `build/handoff/` and checks them against it. The integration notes
 
 Open or estimated:
 
-- Sign-off's drc checks 45 of the die's 221 windows in a run. The drc runs of
-  revision B with 26 other seeds (runs R) were all clean and drew windows
-  holding 97.2% of the patch's sample points (`runs/revb_drc_windows.txt`).
-  The top-row window at x = 98 to 109 um, with two used gates of group 72 and
-  the wires of read data bit 17, was never drawn, so DRC of that part of the
-  patch is not signed off by a drawn window.
+- Sign-off's drc checks 45 of the die's 221 windows in a run, so no single run
+  judges the whole die. Each of the 49 grid windows that hold revision B's
+  patch was drawn by a clean drc run (`runs/revb_drc_windows.txt`): seeds 1 to
+  20 and 25 to 32 (runs R) drew 48, and seed 47 (run R2) drew the top-row
+  window at x = 98.4 to 108.3 um with the five used gates of group 72.
 - Timing and IR figures of paths through the SRAMs rest on their abstract,
   typical-only views and are estimates.
 - Sign-off adds the specification's macro power (3.5 and 2.5 mW) to each
