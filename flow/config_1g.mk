@@ -38,8 +38,10 @@ export MACRO_ROWS_HALO_X = 2.0
 export MACRO_ROWS_HALO_Y = 2.0
 export TAPCELL_TCL = $(DESIGN_DIR)/tapcell.tcl
 export PDN_TCL = $(DESIGN_DIR)/pdn_1g.tcl
-# The grade's grid, for the drop at 1.0 GHz: M7 straps in each spine bundle and beside
-# it, and the pitch of the M6 pairs.
+# GRID
+# At 1.0 GHz release 1.1's grid drops 17.6 mV on VSS at a header memory, most of it
+# across M6 between the spine bundles and the header. M6 pairs at half the pitch
+# take the drop to 11.9 mV. Wider M7 bundles at the spine gained only 1.2 mV.
 export GRID_SPINE_STRAPS ?= 4
 export GRID_CROSS_STRAPS ?= 8
 export GRID_M6_PITCH ?= 2.7
@@ -71,10 +73,12 @@ export PRE_CTS_TCL = $(DESIGN_DIR)/cts_prepare.tcl
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -no_inverters -max_skew 40 -max_slew 60
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(DESIGN_DIR)/cts_1g.tcl
-# The mean clock arrival at the port registers is release 1.1's: the register port's
-# small clock gets a flat tree, and the core clock's root gets buffers.
+# The chip balances its tree to release 1.1's mean clock arrival at the port
+# registers, 285.2 ps at SS and 159.9 ps at FF for clk_core and 86.2 and 48.0 ps for
+# clk_cfg. The register port's clock gets a flat tree, and a buffer at each root
+# makes up the rest: without it the trees arrive about 20 ps early at SS.
 export CLOCK_FLAT_TREE ?= clk_cfg BUFx16f_ASAP7_75t_R
-export CLOCK_ROOT_TRIM ?= clk_core BUFx4_ASAP7_75t_R,BUFx4_ASAP7_75t_R
+export CLOCK_ROOT_TRIM ?= clk_core BUFx8_ASAP7_75t_R clk_cfg BUFx6f_ASAP7_75t_R
 # The flow unsets SDC_FILE before this stage, so the constraints reach cts.tcl under a name of their own.
 export FLOW_SDC_FILE = $(SDC_FILE)
 # The chains are stitched again along the built tree, ahead of the repair.

@@ -1,24 +1,20 @@
 set block [ord::get_db_block]
 
-proc sink_centre {net} {
-    set x 0
-    set y 0
-    set count 0
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} continue
-        lassign [[$iterm getInst] getLocation] sink_x sink_y
-        incr x $sink_x
-        incr y $sink_y
-        incr count
-    }
-    return [list [expr {$x / max(1, $count)}] [expr {$y / max(1, $count)}]]
+# A place just inside the core next to a port, for a buffer that drives from it
+proc port_location {port} {
+    set block [ord::get_db_block]
+    set core [$block getCoreArea]
+    set box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
+    set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - 2000)}]
+    set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - 2000)}]
+    return [list $x $y]
 }
 
 # FLAT TREES
 # The register port's clock has about 80 registers, nearly all behind two clock
 # gates. The tree builder puts buffers above and below the gates, which makes the
-# clock arrive 20 ps later than in the 850 MHz product. Such a clock gets one buffer
-# at the centre of its sinks instead, and each gate drives its own registers.
+# clock arrive 20 ps later than in the 850 MHz product. Such a clock gets one strong
+# buffer beside its port instead, and each gate drives its own registers.
 foreach {port cell} $::env(CLOCK_FLAT_TREE) {
     set port_net [[$block findBTerm $port] getNet]
     set removed 0
@@ -57,21 +53,39 @@ foreach {port cell} $::env(CLOCK_FLAT_TREE) {
     set root [odb::dbInst_create $block [[ord::get_db] findMaster $cell] "${port}_root_buffer"]
     [$root findITerm A] connect $port_net
     [$root findITerm Y] connect $root_net
-    $root setLocation {*}[sink_centre $root_net]
+    lassign [port_location $port] x y
+    $root setLocation $x $y
     $root setPlacementStatus PLACED
-    utl::info FLW 986 "Clock $port: $removed tree buffers replaced by $cell at the centre of its sinks."
+    utl::info FLW 986 "Clock $port: $removed tree buffers replaced by $cell beside its port."
 }
 
 # CLOCK ROOT TRIM
 # The chip balances its own tree to the 850 MHz product's clock arrival at the port
 # registers. Where the grade's tree is shorter, buffers at the clock's root make up
 # the difference.
+# Each buffer goes in just ahead of the tree's first buffer and stands beside it, so
+# the port's long wire keeps its driver.
 foreach {port cells} $::env(CLOCK_ROOT_TRIM) {
     set index 0
     foreach cell [split $cells ,] {
         set net [[$block findBTerm $port] getNet]
+        set first ""
+        foreach iterm [$net getITerms] {
+            if {![$iterm isOutputSignal]} {
+                set first [$iterm getInst]
+            }
+        }
         insert_buffer -buffer_cell $cell -net [get_nets [$net getName]] \
             -buffer_name ${port}_trim_$index -net_name ${port}_trim_$index
+        set trim ""
+        foreach iterm [[[$block findBTerm $port] getNet] getITerms] {
+            set trim [$iterm getInst]
+        }
+        if {$trim eq "" || ![string match ${port}_trim_* [$trim getName]]} {
+            utl::error FLW 987 "No trim buffer stands on the net of $port."
+        }
+        $trim setLocation {*}[$first getLocation]
+        $trim setPlacementStatus PLACED
         incr index
     }
 }

@@ -85,3 +85,11 @@ power-groups-1g:
 grade-clock-arrival:
 	$(call run_check,clock_arrival,$(PYTHON_EXE) checks/clock_arrival.py \
 		$(SIGNOFF_DIR)/ade_1g/report.json $(SIGNOFF_DIR)/ade/report.json)
+
+# FIRST PLACEMENT
+# The grade's paths after the first global placement, before any repair, timed at
+# the slow corner with the grade's constraints.
+.PHONY: grade-first-paths
+grade-first-paths: grade-sources
+	$(GRADE_MAKE) first-paths
+
