@@ -1,7 +1,11 @@
 # HAND-OFF VIEWS
-HANDOFF_DIR := $(BUILD)/handoff
+# Another layout's views are made with the same names in a folder of their own, from
+# that layout's final files and constraints.
+HANDOFF_DIR ?= $(BUILD)/handoff
 HANDOFF_INPUTS := $(HANDOFF_DIR)/inputs
 HANDOFF_THREADS := 4
+HANDOFF_FUNC_SDC ?= constraints/ade_func.sdc
+HANDOFF_SHIFT_SDC ?= constraints/ade_shift.sdc
 FINAL_DIR ?= $(BUILD)/final
 
 include tools/handoff_tools.mk
@@ -57,24 +61,44 @@ $(HANDOFF_DIR)/ade.lef: $(HANDOFF_DIR)/work/ade_abstract.lef
 	     obstruction && /^ +LAYER/ {keep = ($$2 ~ /^M[1-7]$$/)} \
 	     !obstruction || keep' $< > $@
 
-# TIMING VIEWS AND PARASITICS
+# PARASITICS
+# OpenROAD extracts the DEF with the platform's rules and layer values, as sign-off
+# does, and gives the same file. The router's own extraction reads some 14% more
+# capacitance, which put the views' arcs several ps off sign-off's. The rules hold a
+# single RC model, so both corners take the same file.
+handoff_lefs = $(call orfs_value,TECH_LEF) $(call orfs_value,SC_LEF) $(call orfs_value,ADDITIONAL_LEFS)
+
+$(HANDOFF_DIR)/ade_ss.spef $(HANDOFF_DIR)/ade_ff.spef &: $(HANDOFF_INPUTS)/ade.def flow/view_parasitics.tcl
+	$(call logged,env \
+		VIEW_LIBS="$(call orfs_value,SLOW_LIB_FILES)" \
+		VIEW_LEFS="$(handoff_lefs)" \
+		VIEW_DEF=$(HANDOFF_INPUTS)/ade.def \
+		VIEW_SET_RC=$(call orfs_value,SET_RC_TCL) \
+		VIEW_RCX_RULES=$(call orfs_value,RCX_RULES) \
+		VIEW_SPEFS="$(HANDOFF_DIR)/ade_ss.spef $(HANDOFF_DIR)/ade_ff.spef" \
+		openroad -threads $(HANDOFF_THREADS) -exit -no_init -no_splash flow/view_parasitics.tcl,$(HANDOFF_DIR)/logs/parasitics.log)
+
+# TIMING VIEWS
 # The views are written from the function mode without the drivers of the inputs,
 # which the chip's own timing adds. A driver left in would count into every arc.
 HANDOFF_VIEW_SDC := $(HANDOFF_DIR)/work/ade_views.sdc
 
-$(HANDOFF_VIEW_SDC): $(SDC)
+$(HANDOFF_VIEW_SDC): $(HANDOFF_FUNC_SDC)
 	@mkdir -p $(dir $@)
 	sed '/^[[:space:]]*set_driving_cell/d' $< > $@
 	@! grep -n set_driving_cell $@
 
-$(HANDOFF_DIR)/ade_ss.lib $(HANDOFF_DIR)/ade_ss.spef &: $(HANDOFF_INPUTS)/6_final.odb $(HANDOFF_VIEW_SDC) flow/timing_view.tcl
+$(HANDOFF_DIR)/ade_ss.lib: $(HANDOFF_INPUTS)/6_final.odb $(HANDOFF_DIR)/ade_ss.spef $(HANDOFF_VIEW_SDC) flow/timing_view.tcl
 	$(call run_timing_view,ss,$(call orfs_value,SLOW_LIB_FILES))
 
-$(HANDOFF_DIR)/ade_ff.lib $(HANDOFF_DIR)/ade_ff.spef &: $(HANDOFF_INPUTS)/6_final.odb $(HANDOFF_VIEW_SDC) flow/timing_view.tcl
+$(HANDOFF_DIR)/ade_ff.lib: $(HANDOFF_INPUTS)/6_final.odb $(HANDOFF_DIR)/ade_ff.spef $(HANDOFF_VIEW_SDC) flow/timing_view.tcl
 	$(call run_timing_view,ff,$(call orfs_value,FAST_LIB_FILES))
 
 # CONSTRAINTS BY MODE
-$(HANDOFF_DIR)/ade_%.sdc: constraints/ade_%.sdc $(HANDOFF_INPUTS)/6_final.odb $(HANDOFF_DIR)/ade_ss.spef flow/mode_sdc.tcl
+$(HANDOFF_DIR)/ade_func.sdc: $(HANDOFF_FUNC_SDC) $(HANDOFF_INPUTS)/6_final.odb $(HANDOFF_DIR)/ade_ss.spef flow/mode_sdc.tcl
+	$(call run_mode_sdc,$<,$@)
+
+$(HANDOFF_DIR)/ade_shift.sdc: $(HANDOFF_SHIFT_SDC) $(HANDOFF_INPUTS)/6_final.odb $(HANDOFF_DIR)/ade_ss.spef flow/mode_sdc.tcl
 	$(call run_mode_sdc,$<,$@)
 
 # CHECK OF THE VIEWS

@@ -2,10 +2,6 @@ foreach library $::env(VIEW_LIBS) {
     read_liberty $library
 }
 read_db $::env(VIEW_DB)
-
-# PARASITICS
-extract_parasitics -ext_model_file $::env(VIEW_RCX_RULES)
-write_spef $::env(VIEW_SPEF)
 read_spef $::env(VIEW_SPEF)
 
 # CONSTRAINTS AGAINST THE TREE
