@@ -1,11 +1,12 @@
 # HAND-OFF VIEWS
 # Another layout's views are made with the same names in a folder of their own, from
-# that layout's final files and constraints.
+# that layout's final files, constraints and sign-off parasitics.
 HANDOFF_DIR ?= $(BUILD)/handoff
 HANDOFF_INPUTS := $(HANDOFF_DIR)/inputs
 HANDOFF_THREADS := 4
 HANDOFF_FUNC_SDC ?= constraints/ade_func.sdc
 HANDOFF_SHIFT_SDC ?= constraints/ade_shift.sdc
+HANDOFF_SIGNOFF_PARASITICS ?= $(SIGNOFF_DIR)/ade_revb/parasitics
 FINAL_DIR ?= $(BUILD)/final
 
 include tools/handoff_tools.mk
@@ -112,4 +113,39 @@ define check_handoff_views
 		CHECK_FAST_LIBERTY=$(HANDOFF_DIR)/ade_ff.lib \
 		CHECK_WORK=$(HANDOFF_DIR)/work \
 		timeout 600 sta -no_splash -exit checks/handoff_views.tcl)
+	$(call check_view_ports,ss,SS,SLOW_LIB_FILES)
+	$(call check_view_ports,ff,FF,FAST_LIB_FILES)
 endef
+
+# PORT TIMING OF THE VIEWS
+# Each view is timed as the chip will time it, with the block's derates on its arcs,
+# and held to the flat block on sign-off's parasitics of the same corner. Both sides
+# put every port at 0 ps from its clock port.
+define check_view_ports
+	$(call logged,env \
+		CHECK_LIBS="$(call orfs_value,$(3))" \
+		CHECK_LEFS="$(handoff_lefs)" \
+		CHECK_DEF=$(HANDOFF_INPUTS)/ade.def \
+		CHECK_SPEF=$(HANDOFF_SIGNOFF_PARASITICS)/$(2).spef \
+		CHECK_SDC=$(HANDOFF_VIEW_SDC) \
+		CHECK_FIGURES=$(HANDOFF_DIR)/work/block_ports_$(1).txt \
+		timeout 1800 openroad -threads $(HANDOFF_THREADS) -exit -no_init -no_splash checks/block_ports.tcl,$(HANDOFF_DIR)/logs/block_ports_$(1).log)
+	$(call run_check,view_ports_$(1),env \
+		CHECK_CORNER=$(1) \
+		CHECK_LIBERTY=$(HANDOFF_DIR)/ade_$(1).lib \
+		CHECK_SDC=$(HANDOFF_VIEW_SDC) \
+		CHECK_FIGURES=$(HANDOFF_DIR)/work/block_ports_$(1).txt \
+		CHECK_WORK=$(HANDOFF_DIR)/work \
+		timeout 600 sta -no_splash -exit checks/view_ports.tcl)
+endef
+
+# ABSTRACTS OF TWO LAYOUTS
+# Another grade of the block takes the same place in the chip, so its abstract must
+# equal revision B's in outline and in every signal pin. Supply pins and straps may
+# differ.
+ABSTRACT_REFERENCE ?= $(BUILD)/handoff/ade.lef
+ABSTRACT_CHECKED ?= $(HANDOFF_DIR)/ade.lef
+
+.PHONY: abstract-compare
+abstract-compare:
+	$(call run_check,abstract_compare,timeout 600 python3 checks/abstract_compare.py $(ABSTRACT_REFERENCE) $(ABSTRACT_CHECKED))
