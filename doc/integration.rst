@@ -320,16 +320,19 @@ Figures that moved from release 1.1 to revision B:
 
 - Hold at FF, worst end in both modes: +7.6 ps (release 1.1) and +7.9 ps (revision B), the same allocator flop, run S.
 - Setup at SS of the five read data flops that the patch reaches: +202.3 ps at worst, from +265.4 ps, run S.
-- Clock to ``dsp0_valid`` in the hand-off views: 454.5 ps at SS and 249.6 ps at FF (run T), against 446.8 and
-  242.2 ps in release 1.1's views (run P). Revision B's views are written from a database read from its DEF. Release
-  1.1's DEF read the same way gives 454.4 and 249.6 ps, so the patch accounts for 0.1 ps of it and the way the
-  database is read for the rest. We did not find what differs between the two databases.
+- Clock to ``dsp0_valid`` in the hand-off views: 441.8 ps at SS and 240.3 ps at FF, against 441.7 and 240.3 ps for
+  release 1.1's layout (runs U). The views of run T read 454.5 and 249.6 ps, 7 ps over release 1.1's views of run P,
+  because the via resistance was lost in the DEF read (see Timing of the views).
 
 Setup at SS (+156.8 ps), the workload power (61.146 mW) and the IR drop (2.11% VDD, 2.14% VSS) are those of release
 1.1 to the figures' last digit (run S). The clock tree is unchanged (frozen check). The tables of clock arrival and port
 slack below are release 1.1's (run O). The port script on run T's parasitics of both layouts gives every group of
 ports within 1.8 ps of release 1.1 at SS and 0.3 ps at FF, the worst hold at a port (``core_credit[3]``) 0.3 ps
-better. We did not find why ports far from the patch move by that much.
+better. The port budgets count from the register nearest the mean clock arrival, and sign-off picks that register
+again for each layout and corner. At SS it picked ``u_crossbar.g_port[4].data[28]`` for release 1.1 and
+``g_bank[3].u_bank.u_assembler.g_buffer[1].gen_stored[4]`` for revision B (effective constraints of runs U), so every
+budget of ``clk_core`` moves with the difference of their clock paths. We take this to be why ports far from the
+patch move, but did not measure those two clock paths.
 
 Estimates
 ---------
@@ -352,6 +355,43 @@ Hand-off items
 database read from its DEF) and then checks them (see below). It does not run the layout flow, so ``make revb-eco``
 must have run before. It works on copies of the final files, taken
 into ``build/handoff/inputs/``, and refuses a copy that the flow rewrote while it was taken.
+
+The same rules build the views of another layout, with the same file names, into a folder of its own. These
+variables choose the layout and its constraints:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Variable
+     - Default
+     - Meaning
+   * - ``HANDOFF_DIR``
+     - ``build/handoff``
+     - folder of the views, their inputs, logs and check reports
+   * - ``HANDOFF_FINAL_DIR``
+     - ``build/revb/final``
+     - folder holding the layout's ``ade.gds``, ``ade.v``, ``ade.def`` and ``6_final.odb``
+   * - ``HANDOFF_FUNC_SDC``
+     - ``constraints/ade_func.sdc``
+     - function mode, the source of the timing views and of ``ade_func.sdc``
+   * - ``HANDOFF_SHIFT_SDC``
+     - ``constraints/ade_shift.sdc``
+     - shift mode, the source of ``ade_shift.sdc``
+   * - ``HANDOFF_SIGNOFF_PARASITICS``
+     - ``build/signoff/ade_revb/parasitics``
+     - sign-off's ``SS.spef`` and ``FF.spef`` of the same layout, which the check times the block with
+
+For the 1.0 GHz grade::
+
+    make handoff HANDOFF_DIR=build/handoff_1g HANDOFF_FINAL_DIR=build/ade_1g/final \
+        HANDOFF_FUNC_SDC=constraints/ade_1g_func.sdc HANDOFF_SHIFT_SDC=constraints/ade_1g_shift.sdc \
+        HANDOFF_SIGNOFF_PARASITICS=build/signoff/ade_1g/parasitics
+    make abstract-compare HANDOFF_DIR=build/handoff_1g
+
+``make abstract-compare`` holds the abstract ``ABSTRACT_CHECKED`` (default ``$(HANDOFF_DIR)/ade.lef``) to
+``ABSTRACT_REFERENCE`` (default revision B's ``build/handoff/ade.lef``). It fails on any difference in the outline
+(``SIZE``, ``ORIGIN``, ``CLASS``, ``FOREIGN``) or in the name, direction, layer or rectangles of a signal pin, and
+ignores supply pins and obstructions. A grade must take revision B's place in the chip, so its abstract must pass.
 
 .. list-table::
    :header-rows: 1
@@ -386,16 +426,18 @@ into ``build/handoff/inputs/``, and refuses a copy that the flow rewrote while i
      - Derives the reduced platform from the chip's own installation of the kit (see below)
 
 Each timing view is written in a session of its own with only its corner's libraries loaded, from the routed database
-and the parasitics that the same session extracts. With both corners loaded, a fast view can take the slow corner's
-clock-to-output and hide hold misses at the chip. The constraints are the function mode's without
-``set_driving_cell``, because a driver on the clock port would be counted into every arc.
+and the hand-off parasitics. With both corners loaded, a fast view can take the slow corner's clock-to-output and hide
+hold misses at the chip. The constraints are the function mode's without ``set_driving_cell``, because a driver on the
+clock port would be counted into every arc.
 
 The views contain:
 
 - setup and hold arcs of every timed input against its own clock, and the clock-to-output of every output
 - the clock tree path (insertion delay) of both clocks, their minimum period and minimum pulse width
 - pin capacitances, and the transition and capacitance limits of the outputs
-- the 5% derate on cells and wires, and the 10% derate on the SRAM macros
+- the 5% derate in the setup and hold arcs. The clock-to-output arcs hold none, so the chip's timing must apply the
+  block's 5% cell derate (``set_timing_derate -early 0.95 -late 1.05 -cell_delay``) to the views, as the check below
+  does.
 
 They leave out:
 
@@ -404,12 +446,140 @@ They leave out:
   refer to one clock only, so no port arc is affected.
 - shift mode, and the ``scan_en`` arcs
 
-The SPEF files come from the platform's extraction rules, written in the session that writes the view of that corner.
-ASAP7's rules hold a single RC model, so the two files carry the same values. They serve flat timing of the block
-inside the chip, read with ``read_spef -path`` for the instance. The SDC files are the committed constraints of each
+The SPEF files are extracted by OpenROAD from the DEF with the platform's rules and the layer and via values of
+``setRC.tcl``, which is how sign-off extracts. For both layouts the file equals sign-off's own ``SS.spef`` but for its
+date line. ASAP7's rules hold a single RC model, so the two files carry the same values. They serve flat timing of the
+block inside the chip, read with ``read_spef -path`` for the instance. The SDC files are the committed constraints of each
 mode, read against the routed tree and written out in full. Their port delays refer to the register clock pin nearest
 the mean clock arrival (``-reference_pin``), so they apply to flat timing with ``ade.v`` and need no helper script.
 With the timing views, the chip's own constraints apply.
+
+Timing of the views
+-------------------
+
+Revision B's views of run T were written from a database read from its DEF and gave 7 ps more clock-to-output than
+release 1.1's, which were written from the flow's own database. We read release 1.1's flow database and a database
+made from its DEF with the view stage's LEFs, and extracted both with the router and the platform's rules (runs U):
+
+- The technology LEF gives no resistance or capacitance. The flow's database holds the values of ``setRC.tcl``, which
+  ``set_layer_rc`` wrote into its technology layers in the post-route stage: 17.2 ohm for a cut of V1 to V3, 11.8 ohm
+  for V4 and V5, 8.2 ohm for V6, and for example 0.832 ohm per square on M2. The database from the DEF reads 0 on
+  every layer, and the router guessed the via resistances from their sizes, about 28 ohm a cut.
+- Wire resistance comes from the extraction rules, and it was the same in both, as was every capacitance.
+- The clock nets kept their rule ``CTS_NDR_0`` (the default widths at twice the spacing) and their wire lengths, in
+  both databases, on every clock net of the table below.
+
+.. list-table:: Extracted nets of release 1.1, runs U (capacitance in fF, resistance in ohm)
+   :header-rows: 1
+
+   * - Net
+     - C, router
+     - R, flow database
+     - R, database from the DEF
+     - C, sign-off
+     - R, sign-off
+   * - ``clk_core``
+     - 14.18
+     - 1474.9
+     - 1563.5
+     - 14.12
+     - 1479.7
+   * - ``clknet_0_clk_core``
+     - 29.32
+     - 3217.0
+     - 3556.7
+     - 27.53
+     - 3236.8
+   * - ``clknet_2_2__f_clk_core``
+     - 10.73
+     - 1658.0
+     - 2066.1
+     - 10.74
+     - 1680.4
+   * - ``clknet_leaf_13_clk_core``
+     - 11.05
+     - 2425.3
+     - 3218.0
+     - 10.70
+     - 2472.3
+   * - ``clknet_leaf_57_clk_core`` (clock of the ``dsp0_valid`` flop)
+     - 4.81
+     - 1334.0
+     - 1702.4
+     - 4.87
+     - 1356.9
+   * - ``dsp0_valid``
+     - 2.16
+     - 681.5
+     - 713.2
+     - 2.01
+     - 683.2
+   * - all 44,915 nets
+     - 82.4 pF
+     - 17,960 k
+     - 23,295 k
+     - 72.4 pF
+     - 18,273 k
+
+The DEF read therefore loses the layer and via values that the flow's session had set, and the higher via resistance
+gives the 7 ps. With ``setRC.tcl`` sourced after the DEF read, the router's extraction equalled the flow database's and
+its view gave 446.8 ps at SS, as release 1.1's did. Neither matched sign-off, whose extraction (OpenROAD's, with
+the same rules and ``setRC.tcl``) reads 12% less capacitance than the router's: flat timing put ``dsp0_valid`` at
+468.7 ps on the router's parasitics and 463.3 ps on sign-off's.
+
+The view stage now has OpenROAD extract the DEF after sourcing ``setRC.tcl`` (``flow/view_parasitics.tcl``). Its
+file equals sign-off's for both layouts but for the date line. The router writes each timing view from that file and
+the layout's database. For release 1.1, the flow's database and one read from the DEF gave byte-equal timing views
+and mode constraints, and abstracts that differ only in the order of their pins.
+
+The check ``view_ports`` (``checks/block_ports.tcl``, ``checks/view_ports.tcl``) times every port of the flat block on
+sign-off's parasitics of that corner, and the view in a wrapper with the same clocks, uncertainty, derates and output
+load. Both put every port at 0 ps from its clock port, and each output's latest and earliest arrival and each input's
+setup and hold must agree within 1% or 0.5 ps, whichever is larger. Clocks, resets and ``scan_en`` are not compared.
+
+.. list-table:: Revision B's views against sign-off's timing of its layout, runs U (ps)
+   :header-rows: 1
+
+   * - Figure
+     - Views of run T
+     - New views
+     - Sign-off's parasitics
+   * - ``clk_core`` to ``dsp0_valid``, view arc at SS
+     - 454.5
+     - 441.8
+     -
+   * - the same with the block's 5% derate, SS
+     - 477.2
+     - 463.9
+     - 463.4
+   * - the same with the block's 5% derate, FF
+     -
+     - 252.4
+     - 252.0
+   * - outputs, latest arrival, largest difference at SS / FF
+     - +37.7 / not run
+     - +0.61 / +0.58
+     -
+   * - inputs, setup, largest difference at SS / FF
+     - +27.0 / not run
+     - +0.48 / +1.87
+     -
+   * - inputs, hold, largest difference at SS / FF
+     - +14.3 / not run
+     - +8.76 / +3.37
+     -
+   * - figures outside 1% or 0.5 ps at SS / FF
+     - 3268 of 3286 / not run
+     - 63 / 38 of 3286
+     -
+
+The old view of run T fails the check, with ``dsp0_valid`` at 477.2 ps against 463.4 ps. The new views fail it only on
+the message inputs: the hold of ``msg1_*`` at SS (up to 8.8 ps) and at FF (up to 3.4 ps), and the setup of some
+``msg0_frame``, ``msg1_frame`` and ``msg1_operand`` bits at FF (up to 1.9 ps). Every one of them asks more of the chip
+than sign-off's timing does. The views follow the router's own timer, which for example gives the ``AO32x1`` gate
+``_50410_`` on the hold path of ``msg1_operand[10]`` an early delay of 20.7 ps where OpenROAD gives 34.3 ps on the
+same parasitics. We have not found why the two timers differ there, so ``make handoff-check`` fails on revision B
+until it is settled.
 
 Technology set-up
 -----------------
@@ -487,12 +657,19 @@ revision B's views, gave:
      - ``dsp0_valid`` clock-to-output larger at SS than at FF
      - 454.5 ps against 249.6 ps, pass (release 1.1's views in run P: 446.8 and 242.2 ps)
 
+Since runs U, ``make handoff-check`` also runs ``view_ports`` at SS and then at FF (see Timing of the views). It
+reads sign-off's parasitics of the same layout from ``HANDOFF_SIGNOFF_PARASITICS`` and fails when they are missing.
+A copy of revision B's abstract with ``msg0_valid`` moved up by 0.144 um failed ``abstract_compare``, and the abstract
+of run T passed it against the new one (runs U).
+
 Before run F the check was run once on bad inputs. An abstract with an added M8 obstruction failed ``abstract_layers``,
 a fast view written from the slow corner failed ``corners``, and a missing fast view failed ``liberty_read_ff`` and
 ``corners`` as unable to run.
 
 Not checked here:
 
-- the GDS against the abstract, and the parasitics and constraints files beyond their being written
+- the GDS against the abstract, and the parasitics and constraints files beyond their being written. The mode
+  constraints pick their reference register in the router's session, which for revision B at SS is
+  ``g_bank[2].u_bank.u_match.match_payload[19]``, where sign-off picks ``gen_stored[4]`` of bank 3's assembler (runs U).
 - whether the chip's router reaches the pins through the block's obstructions, since there is no chip-level run yet
 - whether the port arcs contain the clock uncertainty

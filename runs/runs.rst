@@ -327,3 +327,11 @@ drew it and finished clean (1,142 s, 0 drc violations), so every window of the p
 has now been drawn by a clean run. Seeds 21, 22 and 33 to 36 of runs R have no
 report and are not counted, and run Q's drc is not counted because it checked
 an earlier stream of the GDS.
+
+Runs U study the hand-off views of both layouts, on the layouts of run T.
+They are sign-off's slack check of each configuration (``--only slack``,
+``-j 4``), the router's and OpenROAD's extraction of release 1.1's flow
+database and of a database read from its DEF, the view stage with the new
+extraction on release 1.1 from each database and on revision B, and the
+``view_ports`` check of each against sign-off's parasitics. Their figures are in
+the integration notes (Timing of the views).
