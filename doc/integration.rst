@@ -331,8 +331,10 @@ ports within 1.8 ps of release 1.1 at SS and 0.3 ps at FF, the worst hold at a p
 better. The port budgets count from the register nearest the mean clock arrival, and sign-off picks that register
 again for each layout and corner. At SS it picked ``u_crossbar.g_port[4].data[28]`` for release 1.1 and
 ``g_bank[3].u_bank.u_assembler.g_buffer[1].gen_stored[4]`` for revision B (effective constraints of runs U), so every
-budget of ``clk_core`` moves with the difference of their clock paths. We take this to be why ports far from the
-patch move, but did not measure those two clock paths.
+budget of ``clk_core`` moves with the difference of their clock paths. On revision B's layout with sign-off's
+parasitics at SS, the clock reaches the second register 1.77 ps later than the first at the latest and 1.74 ps earlier
+at the earliest (runs U), which accounts for the 1.8 ps. We did not look into why sign-off picks another register
+for revision B.
 
 Estimates
 ---------
