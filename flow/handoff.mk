@@ -89,10 +89,12 @@ $(HANDOFF_VIEW_SDC): $(HANDOFF_FUNC_SDC)
 	sed '/^[[:space:]]*set_driving_cell/d' $< > $@
 	@! grep -n set_driving_cell $@
 
-$(HANDOFF_DIR)/ade_ss.lib: $(HANDOFF_INPUTS)/6_final.odb $(HANDOFF_DIR)/ade_ss.spef $(HANDOFF_VIEW_SDC) flow/timing_view.tcl
+$(HANDOFF_DIR)/ade_ss.lib: $(HANDOFF_INPUTS)/6_final.odb $(HANDOFF_DIR)/ade_ss.spef $(HANDOFF_VIEW_SDC) flow/timing_view.tcl \
+		$(HANDOFF_TIMER_SETTINGS)
 	$(call run_timing_view,ss,$(call orfs_value,SLOW_LIB_FILES))
 
-$(HANDOFF_DIR)/ade_ff.lib: $(HANDOFF_INPUTS)/6_final.odb $(HANDOFF_DIR)/ade_ff.spef $(HANDOFF_VIEW_SDC) flow/timing_view.tcl
+$(HANDOFF_DIR)/ade_ff.lib: $(HANDOFF_INPUTS)/6_final.odb $(HANDOFF_DIR)/ade_ff.spef $(HANDOFF_VIEW_SDC) flow/timing_view.tcl \
+		$(HANDOFF_TIMER_SETTINGS)
 	$(call run_timing_view,ff,$(call orfs_value,FAST_LIB_FILES))
 
 # CONSTRAINTS BY MODE

@@ -3,6 +3,7 @@ foreach library $::env(VIEW_LIBS) {
 }
 read_db $::env(VIEW_DB)
 read_spef $::env(VIEW_SPEF)
+source $::env(VIEW_TIMER_SETTINGS)
 
 # CONSTRAINTS AGAINST THE TREE
 set ::clock_tree_built 1
