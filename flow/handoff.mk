@@ -98,10 +98,24 @@ $(HANDOFF_DIR)/ade_ff.lib: $(HANDOFF_INPUTS)/6_final.odb $(HANDOFF_DIR)/ade_ff.s
 	$(call run_timing_view,ff,$(call orfs_value,FAST_LIB_FILES))
 
 # CONSTRAINTS BY MODE
-$(HANDOFF_DIR)/ade_func.sdc: $(HANDOFF_FUNC_SDC) $(HANDOFF_INPUTS)/6_final.odb $(HANDOFF_DIR)/ade_ss.spef flow/mode_sdc.tcl
+# OpenROAD resolves the constraints on the slow corner's parasitics, as sign-off does,
+# so that each port delay refers to the register that sign-off picks at SS. The
+# router's timer picked another one for revision B.
+define run_mode_sdc
+	$(call logged,env \
+		MODE_LIBS="$(call orfs_value,SLOW_LIB_FILES)" \
+		MODE_LEFS="$(handoff_lefs)" \
+		MODE_DEF=$(HANDOFF_INPUTS)/ade.def \
+		MODE_SPEF=$(HANDOFF_DIR)/ade_ss.spef \
+		MODE_SDC=$(1) \
+		MODE_SDC_OUT=$(2) \
+		openroad -threads $(HANDOFF_THREADS) -exit -no_init -no_splash flow/mode_sdc.tcl,$(HANDOFF_DIR)/logs/$(notdir $(basename $(2))).log)
+endef
+
+$(HANDOFF_DIR)/ade_func.sdc: $(HANDOFF_FUNC_SDC) $(HANDOFF_INPUTS)/ade.def $(HANDOFF_DIR)/ade_ss.spef flow/mode_sdc.tcl
 	$(call run_mode_sdc,$<,$@)
 
-$(HANDOFF_DIR)/ade_shift.sdc: $(HANDOFF_SHIFT_SDC) $(HANDOFF_INPUTS)/6_final.odb $(HANDOFF_DIR)/ade_ss.spef flow/mode_sdc.tcl
+$(HANDOFF_DIR)/ade_shift.sdc: $(HANDOFF_SHIFT_SDC) $(HANDOFF_INPUTS)/ade.def $(HANDOFF_DIR)/ade_ss.spef flow/mode_sdc.tcl
 	$(call run_mode_sdc,$<,$@)
 
 # CHECK OF THE VIEWS

@@ -1,7 +1,10 @@
 foreach library $::env(MODE_LIBS) {
     read_liberty $library
 }
-read_db $::env(MODE_DB)
+foreach lef $::env(MODE_LEFS) {
+    read_lef $lef
+}
+read_def $::env(MODE_DEF)
 read_spef $::env(MODE_SPEF)
 
 # CONSTRAINTS AGAINST THE TREE
