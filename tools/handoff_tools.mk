@@ -23,13 +23,3 @@ define run_timing_view
 		VIEW_LIBERTY=$(HANDOFF_DIR)/ade_$(1).lib \
 		$(LAYPNR) -threads $(HANDOFF_THREADS) -exit -no_splash flow/timing_view.tcl,$(HANDOFF_DIR)/logs/timing_$(1).log)
 endef
-
-define run_mode_sdc
-	$(call logged,env \
-		MODE_LIBS="$(call orfs_value,SLOW_LIB_FILES)" \
-		MODE_DB=$(HANDOFF_INPUTS)/6_final.odb \
-		MODE_SPEF=$(HANDOFF_DIR)/ade_ss.spef \
-		MODE_SDC=$(1) \
-		MODE_SDC_OUT=$(2) \
-		$(LAYPNR) -threads $(HANDOFF_THREADS) -exit -no_splash flow/mode_sdc.tcl,$(HANDOFF_DIR)/logs/$(notdir $(basename $(2))).log)
-endef
