@@ -321,8 +321,9 @@ Figures that moved from release 1.1 to revision B:
 - Hold at FF, worst end in both modes: +7.6 ps (release 1.1) and +7.9 ps (revision B), the same allocator flop, run S.
 - Setup at SS of the five read data flops that the patch reaches: +202.3 ps at worst, from +265.4 ps, run S.
 - Clock to ``dsp0_valid`` in the hand-off views: 441.8 ps at SS and 240.3 ps at FF, against 441.7 and 240.3 ps for
-  release 1.1's layout (runs U). The views of run T read 454.5 and 249.6 ps, 7 ps over release 1.1's views of run P,
-  because the via resistance was lost in the DEF read (see Timing of the views).
+  release 1.1's layout (runs U). With the block's 5% derate that is 463.9 ps at SS, where sign-off's timing gives
+  463.4 ps. The views of run T read 454.5 and 249.6 ps, 7 ps over release 1.1's views of run P, because the via
+  resistance was lost in the DEF read (see Timing of the views).
 
 Setup at SS (+156.8 ps), the workload power (61.146 mW) and the IR drop (2.11% VDD, 2.14% VSS) are those of release
 1.1 to the figures' last digit (run S). The clock tree is unchanged (frozen check). The tables of clock arrival and port
@@ -452,9 +453,9 @@ The SPEF files are extracted by OpenROAD from the DEF with the platform's rules 
 ``setRC.tcl``, which is how sign-off extracts. For both layouts the file equals sign-off's own ``SS.spef`` but for its
 date line. ASAP7's rules hold a single RC model, so the two files carry the same values. They serve flat timing of the
 block inside the chip, read with ``read_spef -path`` for the instance. The SDC files are the committed constraints of each
-mode, read against the routed tree and written out in full. Their port delays refer to the register clock pin nearest
-the mean clock arrival (``-reference_pin``), so they apply to flat timing with ``ade.v`` and need no helper script.
-With the timing views, the chip's own constraints apply.
+mode, read by OpenROAD against the routed tree on the SS parasitics and written out in full. Their port delays refer
+to the register clock pin nearest the mean clock arrival (``-reference_pin``), so they apply to flat timing with
+``ade.v`` and need no helper script. With the timing views, the chip's own constraints apply.
 
 Timing of the views
 -------------------
@@ -525,14 +526,20 @@ made from its DEF with the view stage's LEFs, and extracted both with the router
 
 The DEF read therefore loses the layer and via values that the flow's session had set, and the higher via resistance
 gives the 7 ps. With ``setRC.tcl`` sourced after the DEF read, the router's extraction equalled the flow database's and
-its view gave 446.8 ps at SS, as release 1.1's did. Neither matched sign-off, whose extraction (OpenROAD's, with
-the same rules and ``setRC.tcl``) reads 12% less capacitance than the router's: flat timing put ``dsp0_valid`` at
-468.7 ps on the router's parasitics and 463.3 ps on sign-off's.
+its view gave 446.8 ps at SS, as release 1.1's did. Neither matched sign-off. OpenROAD, given the same rules and
+``setRC.tcl``, writes sign-off's file byte for byte, and it reads 12% less capacitance than the router: flat timing put
+``dsp0_valid`` at 468.7 ps on the router's parasitics and 463.3 ps on sign-off's.
 
 The view stage now has OpenROAD extract the DEF after sourcing ``setRC.tcl`` (``flow/view_parasitics.tcl``). Its
 file equals sign-off's for both layouts but for the date line. The router writes each timing view from that file and
-the layout's database. For release 1.1, the flow's database and one read from the DEF gave byte-equal timing views
-and mode constraints, and abstracts that differ only in the order of their pins.
+the layout's database. For release 1.1, the flow's database and one read from the DEF gave byte-equal timing views,
+and abstracts that differ only in the order of their pins.
+
+The router's timer also takes the inputs of a gate that share one net as switching together, which sign-off's does
+not. The ``AO32x1`` gate ``_50410_`` has A2 and A3 on the same input net, and on the hold path of ``msg1_operand[10]``
+at SS it fell in 20.5 ps where sign-off reads 34.0 ps. Views written so asked up to 8.8 ps more hold of the
+``msg1_*`` inputs at SS and up to 1.9 ps more setup of some message inputs at FF. The view session therefore times
+such inputs one by one, as sign-off does.
 
 The check ``view_ports`` (``checks/block_ports.tcl``, ``checks/view_ports.tcl``) times every port of the flat block on
 sign-off's parasitics of that corner, and the view in a wrapper with the same clocks, uncertainty, derates and output
@@ -555,33 +562,33 @@ setup and hold must agree within 1% or 0.5 ps, whichever is larger. Clocks, rese
      - 463.9
      - 463.4
    * - the same with the block's 5% derate, FF
-     -
+     - not run
      - 252.4
      - 252.0
    * - outputs, latest arrival, largest difference at SS / FF
      - +37.7 / not run
      - +0.61 / +0.58
      -
+   * - outputs, earliest arrival, largest difference at SS / FF
+     - +32.5 / not run
+     - -0.36 / -0.18
+     -
    * - inputs, setup, largest difference at SS / FF
      - +27.0 / not run
-     - +0.48 / +1.87
+     - -0.12 / -0.08
      -
    * - inputs, hold, largest difference at SS / FF
-     - +14.3 / not run
-     - +8.76 / +3.37
+     - -20.7 / not run
+     - -0.26 / +0.14
      -
    * - figures outside 1% or 0.5 ps at SS / FF
      - 3268 of 3286 / not run
-     - 63 / 38 of 3286
+     - none of 3286 / none
      -
 
-The old view of run T fails the check, with ``dsp0_valid`` at 477.2 ps against 463.4 ps. The new views fail it only on
-the message inputs: the hold of ``msg1_*`` at SS (up to 8.8 ps) and at FF (up to 3.4 ps), and the setup of some
-``msg0_frame``, ``msg1_frame`` and ``msg1_operand`` bits at FF (up to 1.9 ps). Every one of them asks more of the chip
-than sign-off's timing does. The views follow the router's own timer, which for example gives the ``AO32x1`` gate
-``_50410_`` on the hold path of ``msg1_operand[10]`` an early delay of 20.7 ps where OpenROAD gives 34.3 ps on the
-same parasitics. We have not found why the two timers differ there, so ``make handoff-check`` fails on revision B
-until it is settled.
+The old view of run T fails the check, with ``dsp0_valid`` at 477.2 ps against 463.4 ps, and so did views written
+with the gates' shared inputs switching together (63 figures at SS and 38 at FF, all on the message inputs). The
+largest difference left is on outputs, where 1% allows 2 to 5 ps.
 
 Technology set-up
 -----------------
@@ -670,8 +677,11 @@ a fast view written from the slow corner failed ``corners``, and a missing fast 
 
 Not checked here:
 
-- the GDS against the abstract, and the parasitics and constraints files beyond their being written. The mode
-  constraints pick their reference register in the router's session, which for revision B at SS is
-  ``g_bank[2].u_bank.u_match.match_payload[19]``, where sign-off picks ``gen_stored[4]`` of bank 3's assembler (runs U).
+- the GDS against the abstract, and the parasitics and constraints files beyond their being written. In function
+  mode the constraints of revision B refer to the registers that sign-off picks at SS (``gen_stored[4]`` of bank 3's
+  assembler for ``clk_core``, ``u_reg_port.request_wdata[0]`` for ``clk_cfg``), since OpenROAD resolves them. The
+  router's session had picked ``g_bank[2].u_bank.u_match.match_payload[19]``. In shift mode they refer to
+  ``u_allocator.reserve_cores[6]`` and ``u_sync_cfg_reset.second_stage``, while sign-off's shift timing keeps the
+  function mode's registers (runs U). We did not look into why.
 - whether the chip's router reaches the pins through the block's obstructions, since there is no chip-level run yet
 - whether the port arcs contain the clock uncertainty

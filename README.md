@@ -101,7 +101,7 @@ into `build/handoff/` and checks them against it. The integration notes
 | Own checks | scan shift through 16 chains, four-state reset (RTL, synthesis, final), SLVT share, GDS layers, clock tree, spare cells on both layouts, and the layer comparison of revision B: all pass (run T) |
 | RTL freeze and outline | frozen at commit 32fbceb; die 127.98 x 165.78 um, set in `flow/config.mk` and held by the locked limits |
 | Testbench lock | the released testbench, reference model, memory and clock-gate models are locked; the project's copies equal them and sign-off's lock check passes for both configurations |
-| Hand-off views | built by `make handoff` from revision B's layout and checked against it; the port timing of the views fails on the message inputs (runs U) |
+| Hand-off views | built by `make handoff` from revision B's layout and checked against it; every port arc of both timing views within 1% or 0.5 ps of sign-off's timing (runs U) |
 
 Open or estimated:
 
@@ -124,14 +124,11 @@ Open or estimated:
   capture them was not tried.
 - The setup slack is 6.8 ps over the target in both releases. The scan links
   are 2.3 times as long as in release 1.0 (36,131 against 15,535 um).
-- The 7 ps of extra clock to output in revision B's hand-off views came from
-  the via resistance, which a database read from the DEF lacks (integration
-  notes, Timing of the views). The views now take OpenROAD's extraction, equal
-  to sign-off's, and give 441.8 ps at SS for revision B against 441.7 ps for
-  release 1.1 (runs U). The check of the views against sign-off's timing fails
-  on the message inputs: their hold at SS is up to 8.8 ps more pessimistic in
-  the views, because the router's timer differs from sign-off's there. Until
-  this is settled, `make handoff-check`, and with it `make signoff`, fails.
+- The hand-off constraints of shift mode refer their port delays to other
+  registers than sign-off's shift timing does (integration notes, Check of the
+  views). Those of function mode refer to sign-off's. The 7 ps of extra clock
+  to output in run T's views came from the via resistance that a database read
+  from the DEF lacks, and is gone (runs U).
 - The flow's own extraction reads hold up to 2.9 ps better than sign-off's. The
   post-route repair aims 4 ps over the flow's margin to cover it.
 
