@@ -1,5 +1,6 @@
 # HAND-OFF VIEWS FROM THE ROUTER'S DATABASE
-# OpenROAD cannot read the router's database, so the router itself writes every view.
+# OpenROAD cannot read the router's database, so the router itself writes the abstract
+# and the timing views.
 define run_abstract
 	$(call logged,env \
 		ABSTRACT_DB=$(1) \
