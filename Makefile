@@ -266,9 +266,10 @@ signoff-run: final $(FLOW_DIR)/ade_placed.def
 signoff-run-revb: final $(FLOW_DIR)/ade_placed.def $(REVB_INPUTS)
 	signoff run $(REVB_SIGNOFF_CONFIG) --release -j $(SIGNOFF_CORES) --out $(SIGNOFF_DIR)/ade_revb
 
-signoff-record: final $(FLOW_DIR)/ade_placed.def $(REVB_INPUTS)
+signoff-record: final $(FLOW_DIR)/ade_placed.def $(REVB_INPUTS) grade-final grade-placed-def
 	signoff run $(SIGNOFF_CONFIG) --record -j $(SIGNOFF_CORES) --out $(SIGNOFF_DIR)/record
 	signoff run $(REVB_SIGNOFF_CONFIG) --record -j $(SIGNOFF_CORES) --out $(SIGNOFF_DIR)/record_revb
+	signoff run $(GRADE_SIGNOFF_CONFIG) --record -j $(SIGNOFF_CORES) --out $(SIGNOFF_DIR)/record_1g
 
 # DRC WINDOWS OF THE PATCH
 # Sign-off's drc draws a fifth of the die's windows, so a run of revision B sees
@@ -304,18 +305,25 @@ own-checks-revb:
 		SIGNOFF_PARASITICS=$(SIGNOFF_DIR)/ade_revb/parasitics SPARE_PATCH=eco/revb_patch.tsv \
 		RTL="$(REVB_RTL)" SYNTH_DIR=$(REVB_SYNTH_DIR) OWN_CHECKS="$(OWN_CHECKS) gds-compare"
 
-# Both configurations are judged, one run at a time, even when the first fails.
-signoff: final $(FLOW_DIR)/ade_placed.def $(REVB_INPUTS)
+# The three configurations are judged, one run at a time, even when one fails.
+signoff: final $(FLOW_DIR)/ade_placed.def $(REVB_INPUTS) grade-final grade-placed-def
 	@failed=0; \
 	$(MAKE) release-1.1-check || failed=1; \
+	$(MAKE) revb-check || failed=1; \
+	$(MAKE) grade-bumps-check || failed=1; \
 	$(MAKE) signoff-run || failed=1; \
 	$(MAKE) signoff-run-revb || failed=1; \
+	$(MAKE) signoff-run-1g || failed=1; \
 	$(MAKE) own-checks SIGNOFF_PARASITICS=$(SIGNOFF_DIR)/ade/parasitics || failed=1; \
 	$(MAKE) own-checks-revb || failed=1; \
+	$(MAKE) own-checks-1g || failed=1; \
+	$(MAKE) grade-clock-arrival || failed=1; \
 	$(MAKE) power-groups SIGNOFF_OUT=$(SIGNOFF_DIR)/ade || failed=1; \
 	$(MAKE) power-groups CHECKS_DIR=$(BUILD)/checks_revb SIGNOFF_OUT=$(SIGNOFF_DIR)/ade_revb \
 		CHECKED_DEF=$(REVB_FINAL_DIR)/ade.def CHECKED_SYNTH_NETLIST=$(REVB_SYNTH_DIR)/ade_synth.v || failed=1; \
+	$(MAKE) power-groups-1g || failed=1; \
 	$(MAKE) handoff || failed=1; \
+	$(MAKE) handoff-1g || failed=1; \
 	exit $$failed
 
 # CI

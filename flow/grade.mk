@@ -93,3 +93,16 @@ grade-clock-arrival:
 grade-first-paths: grade-sources
 	$(GRADE_MAKE) first-paths
 
+# HAND-OFF VIEWS OF THE GRADE
+# The same views and checks as revision B's, from the grade's layout and constraints.
+# The grade's abstract must equal revision B's in its outline and signal pins.
+GRADE_HANDOFF_DIR := $(BUILD)/handoff_1g
+GRADE_RESULTS := $(GRADE_DIR)/orfs/results/asap7/ade/base
+
+.PHONY: handoff-1g
+handoff-1g:
+	@cmp -s $(GRADE_RESULTS)/6_final.odb $(GRADE_FINAL_DIR)/6_final.odb || cp $(GRADE_RESULTS)/6_final.odb $(GRADE_FINAL_DIR)/6_final.odb
+	$(MAKE) handoff HANDOFF_DIR=$(GRADE_HANDOFF_DIR) HANDOFF_FINAL_DIR=$(GRADE_FINAL_DIR) \
+		HANDOFF_FUNC_SDC=$(GRADE_SDC) HANDOFF_SHIFT_SDC=$(GRADE_SHIFT_SDC) \
+		HANDOFF_SIGNOFF_PARASITICS=$(SIGNOFF_DIR)/ade_1g/parasitics
+	$(MAKE) abstract-compare HANDOFF_DIR=$(GRADE_HANDOFF_DIR)
