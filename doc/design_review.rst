@@ -236,6 +236,76 @@ had its own review, with five findings.
        spares, against the patch table's list of used gates.
      - Sign-off's frozen check in the revision B run
 
+The plan of release 1.3 (a 1.0 GHz grade of revision B that drops into the 850 MHz
+product's place) had its own review, with five findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR20
+     - At 1.0 GHz every dynamic term rises by about 18%, and release 1.1's
+       grid drops 17.3 mV on VDD and 17.6 mV on VSS (2.51%, run V0). With the
+       chip's own drop up to the bumps also 18% higher, the block keeps the
+       chip's share only below 14.3 mV on VDD and 14.6 mV on VSS. The plan
+       also froze every LEF pin, the M7 supply straps among them.
+     - high
+     - The grade's own target is 2.04% on VDD and 2.08% on VSS under the
+       locked 2.5%. Two grids were tried at 1.0 GHz power on the first
+       layouts: wider M7 bundles at the spine (16.4 mV) and M6 pairs at half
+       the pitch (11.9 mV), which was kept. Only signal pins are frozen.
+     - Sign-off's ``ir`` in the grade's runs; the chip's share in the
+       integration notes
+   * - DR21
+     - The chip balances its tree to the block's mean clock arrival at the
+       port registers. The grade's first tree arrived 31.7 ps early at SS and
+       19.7 ps early at FF on ``clk_core`` and 19.6 ps late at SS on
+       ``clk_cfg`` (run V0), so the chip would miss hold on ``core_credit``
+       while the grade's own sign-off, which counts its budgets from its own
+       mean arrival, passes.
+     - high
+     - The grade's mean arrival stays within 10 ps of release 1.1's at SS
+       and 5 ps at FF for both clocks: a flat tree for ``clk_cfg`` and a
+       buffer at each root, chosen from four tree trials.
+     - ``make grade-clock-arrival`` on the sign-off reports of the grade and
+       of release 1.1 in ``make signoff``
+   * - DR22
+     - The grade would inherit revision B's design file (``clk_core`` at
+       1.176 ns, which the bench and the power check read) and release 1.1's
+       shift constraints, which bound the crossings and reset inputs at
+       1,176 ps against the grade's locked 1.0 ns.
+     - medium
+     - Make writes the grade's design file with ``clk_core`` at 1.0 ns. The
+       grade's shift constraints take the bound from its period, and the
+       specification gives the reset lengths and recovery at 1.0 GHz. An
+       early run with release 1.1's shift constraints fails ``sdc``
+       (``set_max_delay: 1.176 (at most 1)``).
+     - The grade's early sign-off run in CI, and its whole run
+   * - DR23
+     - The floorplan target allows 48% +/- 1% of the core for synthesized
+       cells and macros. Release 1.1 is at 47.6% with 6,127 um2 of cells, so
+       synthesis to 1.0 ns may add only 292 um2.
+     - medium
+     - The grade's synthesis has 6,159.8 um2 of cells (47.7%). The rest of
+       the speed is taken in the layout, and repair cells are reported
+       apart.
+     - The grade's synthesis counts and floorplan targets
+   * - DR24
+     - The window report shrank each drawn drc window to the cells inside
+       it, so 11 points of a patch net fell between boxes on every draw, and
+       ``make revb-drc-seeds`` remade the patched copy on each call, so
+       parallel calls raced.
+     - low
+     - The report places the patch on sign-off's regular grid of 13 by 17
+       windows, and further seeds ran with sign-off directly, each with its
+       own output folder.
+     - The window report of runs R and R2
+
 Mutant survivor
 ---------------
 

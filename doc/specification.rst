@@ -478,6 +478,74 @@ unbuffered select near the read data, which are wired on M1 to M4. The four
 holding register flags cross the spine in the channel between the north and
 south memories, with a repeater from the spare groups about every 50 um.
 
+1.0 GHz grade
+~~~~~~~~~~~~~
+
+The 1.0 GHz grade is a second product of revision B's function, built as a new
+layout that drops into the 850 MHz product's place in the cluster. Its RTL,
+bench and reference model are revision B's patched copy, unchanged. Its die,
+ports, pin shapes, edges and order and its bump grid are release 1.1's, and
+sign-off's frozen check holds the ports, pins, pin order and outline to
+release 1.1's final DEF. Cells, placement, macro places, power grid, clock
+tree and routing inside the outline are the grade's own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - 850 MHz
+     - 1.0 GHz
+   * - ``clk_core`` period
+     - 1,176 ps
+     - 1,000 ps
+   * - Messages in, ready out (40% of the period)
+     - 470 ps
+     - 400 ps
+   * - Credit returns (45%)
+     - 530 ps
+     - 450 ps
+   * - Dispatch ports (50%)
+     - 590 ps
+     - 500 ps
+   * - Crossings and reset inputs, ``set_max_delay``
+     - 1,176 ps
+     - 1,000 ps
+   * - ``rst_core_n`` low, at least 4 cycles
+     - 4.7 ns
+     - 4.0 ns
+   * - ``rst_cfg_n`` low, at least 4 cycles of ``clk_cfg``
+     - 20 ns
+     - 20 ns
+   * - Header sweep done after ``rst_core_n`` rises, at most 72 cycles
+     - 84.7 ns
+     - 72.0 ns
+   * - Memory power estimate for IR, 256x64 and 64x64
+     - 3.5 and 2.5 mW
+     - 4.12 and 2.94 mW
+
+``clk_cfg`` stays at 200 MHz, the register port at 2.0 ns, scan shift at
+100 MHz, and every other target of the Targets section holds. The grade's
+constraints are ``constraints/ade_1g_func.sdc`` and
+``constraints/ade_1g_shift.sdc``, and its flow settings
+``flow/config_1g.mk``. Make writes its design file from revision B's with
+``clk_core`` at 1.0 ns, so the bench and sign-off's power check run at the
+grade's period.
+
+A register access takes about 35 ns at 200 MHz whatever the core clock. At
+1.0 GHz the header sweep can therefore end before two register accesses that
+start at the release of ``rst_core_n`` are acknowledged (70.5 ns against
+65 ns in the bench's ``reset_core`` run), so a backdoor command written then
+no longer waits for the sweep. The engine's behaviour is the same at both
+grades. The bench's run fails its own timing condition at 1.0 GHz, and the
+grade's configuration lists that as a pending item.
+
+The chip balances its clock tree to release 1.1's mean arrival at the port
+registers, so the grade's trees are built to it: ``clk_cfg`` gets a flat tree
+with one buffer beside its port, and each clock a buffer at its root
+(``flow/cts_1g.tcl``). The grade's grid halves the pitch of the M6 pairs
+(``flow/pdn_1g.tcl``) to keep the chip's share of the drop at 1.0 GHz. The
+run record of the grade gives the paths, the changes and the figures.
+
 Power grid
 ----------
 

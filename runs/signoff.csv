@@ -15,6 +15,22 @@ ade,setup_slack_ns,0.156818
 ade,synth_cells,37601
 ade,timed_endpoints,52930
 ade,wire_length_um,447392
+ade_1g,bench_frames_per_cycle,0.5
+ade_1g,bench_latency_cycles,12
+ade_1g,bench_msgs_per_cycle,2
+ade_1g,cell_area_um2,7791.06
+ade_1g,core_area_um2,20586.7
+ade_1g,die_area_um2,21216.5
+ade_1g,excepted_endpoints,300
+ade_1g,exceptions,18
+ade_1g,hold_slack_ns,0.008537
+ade_1g,max_delays_ns,1
+ade_1g,period_ns,1
+ade_1g,power_mw,71.6949
+ade_1g,setup_slack_ns,0.026
+ade_1g,synth_cells,37693
+ade_1g,timed_endpoints,52930
+ade_1g,wire_length_um,446421
 ade_revb,bench_frames_per_cycle,0.5
 ade_revb,bench_latency_cycles,12
 ade_revb,bench_msgs_per_cycle,2
