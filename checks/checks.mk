@@ -43,11 +43,29 @@ vt-mix:
 gds-layers:
 	$(call run_check,gds_layers,timeout 1800 $(PYTHON_EXE) checks/gds_layers.py $(CHECKED_GDS) $(STOCK_LAYER_MAP))
 
+# CLOCK TREE AT EACH CORNER AND MODE
+# Each corner reads its own libraries and its own SPEF from SIGNOFF_PARASITICS, in a
+# session of its own for each mode. Every session runs even when one fails.
+CHECK_SLOW_LIBS ?= $(call orfs_value,SLOW_LIB_FILES)
+CHECK_FAST_LIBS ?= $(call orfs_value,FAST_LIB_FILES)
+CHECK_FUNC_SDC ?= $(SDC)
+CHECK_SHIFT_SDC ?= $(SHIFT_SDC)
+
 clock-tree:
-	$(call run_check,clock_tree,env CHECK_LEFS="$(check_lefs)" CHECK_DEF=$(CHECKED_DEF) \
-		CHECK_LIBS="$(call orfs_value,SLOW_LIB_FILES)" CHECK_SDC=$(SDC) \
-		CHECK_SPEF_DIR=$(SIGNOFF_PARASITICS) CHECK_SET_RC="$(call orfs_value,SET_RC_TCL)" \
-		timeout 1800 openroad -exit -no_init -no_splash -threads $(CHECK_THREADS) checks/clock_tree.tcl)
+	$(call run_check,clock_tree,failed=0; lefs="$(check_lefs)"; \
+		for corner in SS FF; do \
+			if [ $$corner = SS ]; then libraries="$(CHECK_SLOW_LIBS)"; else libraries="$(CHECK_FAST_LIBS)"; fi; \
+			for mode in func shift; do \
+				if [ $$mode = func ]; then sdc="$(CHECK_FUNC_SDC)"; else sdc="$(CHECK_SHIFT_SDC)"; fi; \
+				env CHECK_CORNER=$$corner CHECK_MODE=$$mode CHECK_LIBS="$$libraries" CHECK_LEFS="$$lefs" \
+					CHECK_DEF=$(CHECKED_DEF) CHECK_SDC="$$sdc" CHECK_SPEF=$(SIGNOFF_PARASITICS)/$$corner.spef \
+					timeout 1800 openroad -exit -no_init -no_splash -threads $(CHECK_THREADS) checks/clock_tree.tcl; \
+				status=$$?; \
+				if [ $$status -eq 124 ]; then echo "FAIL clock_tree: $$corner $$mode: timed out"; fi; \
+				if [ $$status -ne 0 ]; then failed=1; fi; \
+			done; \
+		done; \
+		exit $$failed)
 
 # The floorplan targets of a placed DEF as it is. Unlike floorplan-targets, this
 # remakes nothing, so it can judge a copy of the DEF.

@@ -1,20 +1,31 @@
 # LIMITS
-# These bounds are the project's own choice, for the whole tree of each clock at the
-# slow corner. The sign-off holds only the registers at ports near their mean arrival.
+# These bounds are the project's own choice, for the whole tree of each clock at each
+# corner in each mode. The sign-off holds only the registers at ports near their mean
+# arrival.
 set skew_limit_ps 60.0
 set insertion_limit_ps 400.0
 
 proc fail {reason} {
-    puts "FAIL clock_tree: $reason"
+    puts "FAIL clock_tree: $::scene: $reason"
     exit 1
 }
 
-# DESIGN AT THE SLOW CORNER
-foreach input [list $::env(CHECK_DEF) $::env(CHECK_SDC)] {
+# INPUTS
+# One session judges one corner in one mode. OpenSTA mixes the corners of a session
+# that loads several, so the make rule starts a session for each.
+set scene [string trim "[lindex [array get ::env CHECK_CORNER] 1] [lindex [array get ::env CHECK_MODE] 1]"]
+foreach name {CHECK_CORNER CHECK_MODE CHECK_LIBS CHECK_LEFS CHECK_DEF CHECK_SDC CHECK_SPEF} {
+    if {![info exists ::env($name)] || [string trim $::env($name)] eq ""} {
+        fail "cannot run: $name is not given"
+    }
+}
+foreach input [concat $::env(CHECK_LIBS) [list $::env(CHECK_DEF) $::env(CHECK_SDC) $::env(CHECK_SPEF)]] {
     if {![file isfile $input]} {
         fail "cannot run: no file $input"
     }
 }
+
+# DESIGN
 if {[catch {
     suppress_message STA 1212
     foreach lib $::env(CHECK_LIBS) {
@@ -35,27 +46,71 @@ if {![regexp -line {^\s*time\s+1(\w+)} $units -> time_unit] || $time_unit ne "ps
 }
 
 # PARASITICS
-set spef [lindex [glob -nocomplain $::env(CHECK_SPEF_DIR)/SS.spef $::env(CHECK_SPEF_DIR)/*slow*.spef] 0]
-if {$spef eq "" && [llength [glob -nocomplain $::env(CHECK_SPEF_DIR)/*.spef]]} {
-    fail "cannot run: no slow-corner SPEF among those in $::env(CHECK_SPEF_DIR)"
+if {[catch {read_spef $::env(CHECK_SPEF)} detail]} {
+    fail "cannot run: $::env(CHECK_SPEF) is not readable: $detail"
 }
-if {$spef ne ""} {
-    if {[catch {read_spef $spef} detail]} {
-        fail "cannot run: $spef is not readable: $detail"
-    }
-    puts "parasitics: $spef"
-} else {
-    source $::env(CHECK_SET_RC)
-    estimate_parasitics -placement
-    puts "note: no extracted parasitics in $::env(CHECK_SPEF_DIR), wires estimated from placement"
-}
+puts "parasitics: $scene $::env(CHECK_SPEF)"
 set_propagated_clock [all_clocks]
+
+# OpenSTA crashes on a pin property read before the timing graph exists.
+sta::find_timing
+
+# CLOCK NETS WITHOUT PARASITICS
+# A SPEF of another layout leaves nets without parasitics, and a clock net without
+# them times as an ideal wire. The open outputs of the spare cells are expected here.
+with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
+set clock_sources {}
+foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+        lappend clock_sources [get_full_name $source]
+    }
+}
+set bare_clock_drivers {}
+foreach line [split $annotation \n] {
+    if {![regexp {^\s+(\S+)\s*$} $line -> driver]} {
+        continue
+    }
+    set pin [get_pins -quiet $driver]
+    if {$pin ne ""} {
+        if {[llength [get_property $pin clocks]]} {
+            lappend bare_clock_drivers $driver
+        }
+    } elseif {$driver in $clock_sources} {
+        lappend bare_clock_drivers $driver
+    } elseif {[get_ports -quiet $driver] eq ""} {
+        fail "cannot run: unannotated driver $driver is not in the design"
+    }
+}
+if {[llength $bare_clock_drivers]} {
+    fail "[llength $bare_clock_drivers] clock nets have no parasitics in $::env(CHECK_SPEF), first [lindex $bare_clock_drivers 0]"
+}
+
+# CLOCK GATES HELD OPEN
+# Shift holds every clock gate open through its test enable. OpenSTA then takes the
+# gate's conditional CLK to GCLK arc, which has no rising edge in the ASAP7 gates, and
+# drops the default arc that has one, so no rising clock reaches the flops behind the
+# gates. The constants on the inputs are lifted once a gate is held open, and the
+# gates then pass both edges as they do in shift.
+set held_open 0
+foreach gate [get_cells -hierarchical -filter "is_clock_gate == 1" *] {
+    foreach pin [get_pins -of_objects $gate -filter "direction == input"] {
+        if {![get_property $pin is_clock] && [sta::pin_sim_logic_value $pin] eq "1"} {
+            incr held_open
+            break
+        }
+    }
+}
+if {$held_open} {
+    unset_case_analysis [all_inputs]
+    puts "note: $scene: $held_open clock gates held open by a constant, constants on the inputs lifted"
+}
 
 # LATENCY AT REGISTER CLOCK PINS
 # Flip-flops only, as clock gates and macros are no leaves of the tree. Skew is the
 # spread of the latencies over all of a clock's flops, which bounds the skew between
 # any launching and capturing pair.
 set failures 0
+set judged 0
 foreach clock [get_clocks *] {
     if {[get_property $clock is_virtual]} {
         continue
@@ -80,14 +135,18 @@ foreach clock [get_clocks *] {
     set most [tcl::mathfunc::max {*}$latencies]
     set mean [expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies]}]
     set skew [expr {$most - $least}]
-    set result [format "%s, %d registers, insertion %.0f / %.0f / %.0f ps (min / mean / max, limit %.0f), skew %.0f ps (limit %.0f)" \
-        $name [llength $latencies] $least $mean $most $insertion_limit_ps $skew $skew_limit_ps]
+    set result [format "%s %s, %d flops, insertion %.0f / %.0f / %.0f ps (mean / min / max, limit %.0f), skew %.0f ps (limit %.0f)" \
+        $scene $name [llength $latencies] $mean $least $most $insertion_limit_ps $skew $skew_limit_ps]
     if {$most <= $insertion_limit_ps && $skew <= $skew_limit_ps} {
         puts "PASS clock_tree: $result"
     } else {
         puts "FAIL clock_tree: $result"
         incr failures
     }
+    incr judged
+}
+if {$judged == 0} {
+    fail "cannot run: no clock in $::env(CHECK_SDC)"
 }
 if {$failures} {
     exit 1
