@@ -1,9 +1,11 @@
 # LIMITS
-# These bounds are the project's own choice, for the whole tree of each clock at each
-# corner in each mode. The sign-off holds only the registers at ports near their mean
-# arrival.
+# Skew and insertion are the project's own bounds for the whole tree of each clock.
+# The sign-off holds only the registers at ports near their mean arrival. The slew
+# bound is the target the tree is built to (CTS_ARGS -max_slew 60). Every bound holds
+# at each corner in each mode.
 set skew_limit_ps 60.0
 set insertion_limit_ps 400.0
+set slew_limit_ps 60.0
 
 proc fail {reason} {
     puts "FAIL clock_tree: $::scene: $reason"
@@ -105,10 +107,29 @@ if {$held_open} {
     puts "note: $scene: $held_open clock gates held open by a constant, constants on the inputs lifted"
 }
 
-# LATENCY AT REGISTER CLOCK PINS
-# Flip-flops only, as clock gates and macros are no leaves of the tree. Skew is the
-# spread of the latencies over all of a clock's flops, which bounds the skew between
-# any launching and capturing pair.
+# CLOCK PINS
+# Every clock input of a flop, clock gate or macro, by the clocks that reach it. The
+# header memories' write clock is no register clock to OpenSTA, so the pins are taken
+# from the libraries' clock attribute and not from all_registers.
+set clock_pins [dict create]
+foreach pin [get_pins -hierarchical -filter "is_clock == 1" *] {
+    foreach clock [get_property $pin clocks] {
+        dict lappend clock_pins [get_name $clock] $pin
+    }
+}
+
+proc pin_value {pin property} {
+    set value [get_property $pin $property]
+    if {![string is double -strict $value] || abs($value) > 1e6} {
+        fail "cannot run: no $property at [get_full_name $pin]"
+    }
+    return $value
+}
+
+# LATENCY AND SLEW BY CLOCK
+# Skew is the spread of the latencies over all of a clock's flops, which bounds the
+# skew between any launching and capturing pair. Clock gates and macros are no leaves
+# of the tree, so they count for slew only.
 set failures 0
 set judged 0
 foreach clock [get_clocks *] {
@@ -121,23 +142,58 @@ foreach clock [get_clocks *] {
         if {[[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} {
             continue
         }
-        set arrival [get_property $pin arrival_max_rise]
-        if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
-            fail "cannot run: no arrival at [get_full_name $pin]"
-        }
-        lappend latencies $arrival
+        lappend latencies [pin_value $pin arrival_max_rise]
     }
     if {[llength $latencies] == 0} {
         fail "cannot run: no registers on $name"
+    }
+
+    if {![dict exists $clock_pins $name]} {
+        fail "cannot run: no clock pins on $name"
+    }
+    set worst [dict create flops {-1.0 none 0 0} gates {-1.0 none 0 0} macros {-1.0 none 0 0}]
+    foreach pin [dict get $clock_pins $name] {
+        set instance [$pin instance]
+        if {[get_property $instance is_clock_gate]} {
+            set kind gates
+        } elseif {[[[sta::sta_to_db_inst $instance] getMaster] isBlock]} {
+            set kind macros
+        } else {
+            set kind flops
+        }
+        lassign [dict get $worst $kind] worst_slew worst_pin count over
+        set slew [pin_value $pin slew_max]
+        if {$slew > $worst_slew} {
+            set worst_slew $slew
+            set worst_pin [get_full_name $pin]
+        }
+        if {$slew > $slew_limit_ps} {
+            incr over
+        }
+        dict set worst $kind [list $worst_slew $worst_pin [incr count] $over]
+    }
+    set worst_slew -1.0
+    set by_kind {}
+    dict for {kind entry} $worst {
+        lassign $entry slew pin count over
+        if {$count == 0} {
+            continue
+        }
+        lappend by_kind [format "%d %s %.0f ps with %d over" $count $kind $slew $over]
+        if {$slew > $worst_slew} {
+            set worst_slew $slew
+            set worst_pin $pin
+        }
     }
 
     set least [tcl::mathfunc::min {*}$latencies]
     set most [tcl::mathfunc::max {*}$latencies]
     set mean [expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies]}]
     set skew [expr {$most - $least}]
-    set result [format "%s %s, %d flops, insertion %.0f / %.0f / %.0f ps (mean / min / max, limit %.0f), skew %.0f ps (limit %.0f)" \
-        $scene $name [llength $latencies] $mean $least $most $insertion_limit_ps $skew $skew_limit_ps]
-    if {$most <= $insertion_limit_ps && $skew <= $skew_limit_ps} {
+    set result [format "%s %s, %d flops, insertion %.0f / %.0f / %.0f ps (mean / min / max, limit %.0f), skew %.0f ps (limit %.0f), clock-pin slew %.0f ps at %s (limit %.0f, worst of %s)" \
+        $scene $name [llength $latencies] $mean $least $most $insertion_limit_ps $skew $skew_limit_ps \
+        $worst_slew $worst_pin $slew_limit_ps [join $by_kind " / "]]
+    if {$most <= $insertion_limit_ps && $skew <= $skew_limit_ps && $worst_slew <= $slew_limit_ps} {
         puts "PASS clock_tree: $result"
     } else {
         puts "FAIL clock_tree: $result"
