@@ -595,6 +595,18 @@ SS. Their clock is therefore taken from a net higher in the tree, the one that
 comes nearest to 60 ps before their registers at SS. The operand memories'
 inputs have far less setup to spare, and they stay level with their registers.
 
+The own check ``make clock-tree`` judges the built tree from the final DEF and
+sign-off's parasitics at SS and FF, in function and in shift mode, with one
+OpenSTA session for each corner and mode. For each clock it bounds the skew
+over all flops to 60 ps and the insertion delay to 400 ps. The slew at the
+clock pins of flops, clock gates and macros is bounded to 60 ps, the target
+the tree is built to. A missing SPEF, library list or constraints file fails
+the check, and so does a clock net that the SPEF leaves without parasitics.
+In shift the scan enable holds the clock gates open, and OpenSTA then drops
+the rising edge through the ASAP7 gates. The check therefore lifts the
+mode's constants once a gate is held open, so the tree is timed as it runs in
+shift.
+
 Verification
 ------------
 
