@@ -58,8 +58,10 @@ set_propagated_clock [all_clocks]
 sta::find_timing
 
 # CLOCK NETS WITHOUT PARASITICS
-# A SPEF of another layout leaves nets without parasitics, and a clock net without
-# them times as an ideal wire. The open outputs of the spare cells are expected here.
+# A SPEF of another layout leaves nets without parasitics, in whole or in part, and a
+# clock net without them times as an ideal wire. The open outputs of the spare cells
+# are expected here. The report lists each driver indented by one space and, for a
+# net annotated in part, its bare loads by two.
 with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
 set clock_sources {}
 foreach clock [all_clocks] {
@@ -67,14 +69,22 @@ foreach clock [all_clocks] {
         lappend clock_sources [get_full_name $source]
     }
 }
+set headers 0
 set bare_clock_drivers {}
 foreach line [split $annotation \n] {
-    if {![regexp {^\s+(\S+)\s*$} $line -> driver]} {
+    if {[regexp {^Found \d+ (partially )?unannotated drivers\.$} $line]} {
+        incr headers
         continue
+    }
+    if {[string trim $line] eq "" || [regexp {^  \S+$} $line]} {
+        continue
+    }
+    if {![regexp {^ (\S+)$} $line -> driver]} {
+        fail "cannot run: unparsed line in the parasitics report: $line"
     }
     set pin [get_pins -quiet $driver]
     if {$pin ne ""} {
-        if {[llength [get_property $pin clocks]]} {
+        if {[sta::is_clock $pin]} {
             lappend bare_clock_drivers $driver
         }
     } elseif {$driver in $clock_sources} {
@@ -83,8 +93,11 @@ foreach line [split $annotation \n] {
         fail "cannot run: unannotated driver $driver is not in the design"
     }
 }
+if {$headers != 2} {
+    fail "cannot run: the parasitics report has $headers of its 2 sections"
+}
 if {[llength $bare_clock_drivers]} {
-    fail "[llength $bare_clock_drivers] clock nets have no parasitics in $::env(CHECK_SPEF), first [lindex $bare_clock_drivers 0]"
+    fail "[llength $bare_clock_drivers] clock nets lack parasitics in $::env(CHECK_SPEF), first driven by [lindex $bare_clock_drivers 0]"
 }
 
 # CLOCK GATES HELD OPEN
