@@ -1,8 +1,10 @@
 # LIMITS
 # Skew and insertion are the project's own bounds for the whole tree of each clock.
 # The sign-off holds only the registers at ports near their mean arrival. The slew
-# bound is the target the tree is built to (CTS_ARGS -max_slew 60). Every bound holds
-# at each corner in each mode.
+# bound is the target the tree is built to at the register clock pins (CTS_ARGS
+# -max_slew 60), flops and macros. Clock gates' clock pins are reported beside them
+# and left to Liberty's limits in sign-off's electrical check. Every bound holds at
+# each corner in each mode.
 set skew_limit_ps 60.0
 set insertion_limit_ps 400.0
 set slew_limit_ps 60.0
@@ -180,7 +182,7 @@ foreach clock [get_clocks *] {
             set worst_slew $slew
             set worst_pin [get_full_name $pin]
         }
-        if {$slew > $slew_limit_ps} {
+        if {$slew > $slew_limit_ps && $kind ne "gates"} {
             incr over
         }
         dict set worst $kind [list $worst_slew $worst_pin [incr count] $over]
@@ -190,6 +192,10 @@ foreach clock [get_clocks *] {
     dict for {kind entry} $worst {
         lassign $entry slew pin count over
         if {$count == 0} {
+            continue
+        }
+        if {$kind eq "gates"} {
+            lappend by_kind [format "%d %s %.0f ps, not bounded" $count $kind $slew]
             continue
         }
         lappend by_kind [format "%d %s %.0f ps with %d over" $count $kind $slew $over]
@@ -203,7 +209,7 @@ foreach clock [get_clocks *] {
     set most [tcl::mathfunc::max {*}$latencies]
     set mean [expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies]}]
     set skew [expr {$most - $least}]
-    set result [format "%s %s, %d flops, insertion %.0f / %.0f / %.0f ps (mean / min / max, limit %.0f), skew %.0f ps (limit %.0f), clock-pin slew %.0f ps at %s (limit %.0f, worst of %s)" \
+    set result [format "%s %s, %d flops, insertion %.0f / %.0f / %.0f ps (mean / min / max, limit %.0f), skew %.0f ps (limit %.0f), register clock-pin slew %.0f ps at %s (limit %.0f; %s)" \
         $scene $name [llength $latencies] $mean $least $most $insertion_limit_ps $skew $skew_limit_ps \
         $worst_slew $worst_pin $slew_limit_ps [join $by_kind " / "]]
     if {$most <= $insertion_limit_ps && $skew <= $skew_limit_ps && $worst_slew <= $slew_limit_ps} {

@@ -337,6 +337,73 @@ parasitics at SS, the clock reaches the second register 1.77 ps later than the f
 at the earliest (runs U), which accounts for the 1.8 ps. We did not look into why sign-off picks another register
 for revision B.
 
+1.0 GHz grade
+-------------
+
+The 1.0 GHz grade (release 1.3) is a second layout of revision B's function that drops into the same place. Its die,
+pins, pin shapes, edges and order are release 1.1's (sign-off's frozen check against release 1.1's DEF, and
+``make abstract-compare`` of its abstract against revision B's, run V6), and so are its M7 supply straps and bump
+plan. Inside the outline the cells, placement, clock trees, grid below M7 and routing are its own. Its views are
+built by ``make handoff-1g`` into ``build/handoff_1g/`` with the same names and checks as revision B's.
+
+What differs for the chip:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - 850 MHz (release 1.1, revision B)
+     - 1.0 GHz grade
+   * - ``clk_core`` period
+     - 1,176 ps
+     - 1,000 ps
+   * - Message inputs and ready outputs, credit returns, dispatch ports
+     - 470, 530, 590 ps
+     - 400, 450, 500 ps
+   * - Crossings and reset inputs, ``set_max_delay``
+     - 1,176 ps
+     - 1,000 ps
+   * - ``rst_core_n`` low, at least 4 cycles
+     - 4.7 ns
+     - 4.0 ns
+   * - Header sweep done after ``rst_core_n`` rises, at most 72 cycles
+     - 84.7 ns
+     - 72.0 ns
+   * - Workload power (TT)
+     - 61.146 mW (run S)
+     - 71.695 mW (run V5)
+   * - Drop on VDD, left to the chip
+     - 14.8 mV (2.11%), 2.7 mV (run O)
+     - 11.8 mV (1.68%), 5.7 mV (run V5)
+   * - Drop on VSS, left to the chip
+     - 15.0 mV (2.14%), 2.5 mV (run O)
+     - 11.9 mV (1.70%), 5.6 mV (run V5)
+
+The chip's own drop up to the bumps carries the grade's 18% more current, about 3.2 mV on VDD and 2.9 mV on VSS, which
+the grade's share leaves room for. The grade's grid has M6 pairs at 2.7 um, half release 1.1's pitch. The M7 straps are
+unchanged.
+
+The grade's trees are built to release 1.1's clock arrival at the port registers, so the chip's tree balanced for the
+850 MHz product serves the grade too (sign-off's ``clock_arrival`` figures, runs V2 and V5):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Release 1.1, SS / FF (ps)
+     - Grade, SS / FF (ps)
+   * - ``clk_core``
+     - 285.2 / 159.9
+     - 293.2 / 160.2
+   * - ``clk_cfg``
+     - 86.2 / 48.0
+     - 90.4 / 52.2
+
+``make grade-clock-arrival`` holds each within 10 ps at SS and 5 ps at FF in ``make signoff``. The register port, the
+modes, scan shift through 16 chains, the spare cells (74 groups, placed by the same plan) and the estimates below are
+as for the 850 MHz product. The bench's ``reset_core`` run fails at 1.0 GHz for a reason of its own timing
+(specification, 1.0 GHz grade), and the grade's sign-off lists it as pending.
+
 Estimates
 ---------
 
