@@ -8,22 +8,38 @@ eight cores over a 4x8 crossbar. A register port on its own clock gives
 counters, dispatch hold, single step and backdoor access to the memories. The
 block is closed flat on ASAP7 with the metal stack cut to M7, at 850 MHz.
 
-<img src="runs/ade_layout.png" width="280" alt="Routed layout of ade">
+<img src="runs/ade_layout.png" width="280" alt="Routed layout of ade, 850 MHz">
+<img src="runs/ade_1g_layout.png" width="280" alt="Routed layout of ade, 1.0 GHz grade">
 
-**Release 1.2 (revision B).** Revision B adds the holding register bits 19:16
-of `STATUS` and the `REVISION` register at 0x3F (interface note, Registers). It
-is a metal-only change of release 1.1's routed layout: every cell, its place and
-its Vt are as released, and only M1 to M5 and V1 to V4 change. `make signoff`
-from a clean checkout of commit 26f8db9 rebuilt release 1.1's layout,
-equal to the release run's DEF byte for byte, made revision B on it, and gave
-SIGNOFF PASS for both configurations under the release bars: 30 checks for
-release 1.1 and 31 for revision B, every fault of the project planted and
-caught, nothing pending and the record compared. The own checks of both layouts
-and the hand-off checks pass (run T, 70 min, `runs/make_signoff_release.txt`).
-The RTL of release 1.1 is frozen at commit 32fbceb,
-and the outline with it: a die of 127.98 x 165.78 um (21,217 um2). Figures
-that rest on the SRAMs' abstract, typical-only views (timing through the
-memories, power and IR drop) are estimates.
+**Release 1.3 (1.0 GHz grade).** The grade is a new layout of revision B's
+function at a `clk_core` period of 1,000 ps that drops into the 850 MHz
+product's place: the same die, pins, pin order, M7 supply straps and bump grid,
+and the same mean clock arrival at the port registers within 8 ps at SS and
+0.3 ps at FF for `clk_core`. Its layout, figures and the changes that closed it
+are in `runs/speed_grade_1g.rst`; its configuration is `signoff/ade_1g.toml`.
+The figures below come from run V5 (whole sign-off of the grade with
+`--record`, flow of commit 640494d) and the releases' earlier runs S and T.
+`make signoff` on a clean checkout builds and judges all three layouts; the
+release run of this commit has not been made yet.
+
+The grade's sign-off is not a pass: the locked bench's `reset_core` run fails
+at 1.0 GHz on the unchanged RTL, because two register accesses at 200 MHz
+(70.5 ns) no longer fit in the 65 ns header sweep that the run waits for. That
+run, and `coverage` and `mutants`, which need every run to pass, stand as
+pending rows in `signoff/pending`, so sign-off gives the grade SIGNOFF OPEN
+with everything else passed. The RTL and bench are revision B's, which pass all
+of them at 850 MHz.
+
+**Release 1.2 (revision B)** adds the holding register bits 19:16 of `STATUS`
+and the `REVISION` register at 0x3F (interface note, Registers) as a
+metal-only change of release 1.1's routed layout: every cell, its place and its
+Vt are as released, and only M1 to M5 and V1 to V4 change (release commit
+26f8db9, run T). `make final` rebuilds release 1.1's DEF and `make revb-eco`
+revision B's, each equal to its release run's DEF byte for byte
+(`make release-1.1-check`, `make revb-check`). The RTL of release 1.1 is frozen
+at commit 32fbceb, and the outline with it: a die of 127.98 x 165.78 um
+(21,217 um2). Figures that rest on the SRAMs' abstract, typical-only views
+(timing through the memories, power and IR drop) are estimates.
 
 Revision B changes, from release 1.1 (commit a2e0bf7):
 
@@ -37,37 +53,43 @@ Revision B changes, from release 1.1 (commit a2e0bf7):
 - its own sign-off configuration, `signoff/ade_revb.toml`, with the same
   limits and a `[frozen]` table that starts from release 1.1's final DEF.
 
-Release 1.1 was a new layout of the release 1.0 RTL (commit f72b699): scan
-chains along the clock tree, the header memories clocked early, setup repair
-towards the 150 ps target, leakage recovery and 74 groups of spare gates
-(`runs/area_power_recovery.rst`).
+The grade changes, from revision B: its own constraints at 1,000 ps
+(`constraints/ade_1g_*.sdc`), flow settings (`flow/config_1g.mk`), a grid with
+M6 pairs at half the pitch (`flow/pdn_1g.tcl`), a flat tree for `clk_cfg` and a
+buffer at each clock root (`flow/cts_1g.tcl`), and a `[frozen]` table that
+holds its ports, pins, pin order and outline to release 1.1's final DEF.
 
 ## Targets and results
 
-Figures come from run S in `runs/runs.rst` (`make signoff-record` on a clean
-checkout of commit 6ba8de5, both configurations) and from run T, the
-`make signoff` above, as the last column says. The records are
-`runs/revision_b_eco.rst` and `runs/area_power_recovery.rst`.
+Figures come from runs S and T (release 1.1 and revision B) and run V5 (the
+grade) in `runs/runs.rst`, as the last column says.
 
-| Target | Limit | Release 1.1 | Revision B | Run |
-|---|---|---|---|---|
-| Clock `clk_core` | 1.176 ns | met | met | sign-off, run S |
-| Clock `clk_cfg` | 5.0 ns, asynchronous | met in both modes | met in both modes | sign-off, run S |
-| Setup margin at SS | at least 150 ps | +156.8 ps | +156.8 ps | sign-off, run S |
-| Hold margin at FF | at least 5 ps, both modes | +7.6 ps | +7.9 ps | sign-off, run S |
-| Messages per cycle, workload | at least 1.98 | 2.000 | 2.000 | bench `workload` |
-| Frames per cycle, workload | at least 0.495 | 0.500 | 0.500 | bench `workload` |
-| Latency, last operand to first beat, counted as in the interface note | at most 13 | 12 (10 for a lone last operand) | 12 | bench `latency` |
-| Size at first synthesis | about 48,000 planned | 37,601 cells (see the specification, Size) | 37,912 cells | synthesis |
-| SLVT share | at most 35% | 0.8% of 44,869 cells | the same cells | own check `vt-mix`, run T |
-| Static IR drop | at most 2.5% per rail | 2.11% VDD, 2.14% VSS | 2.11% VDD, 2.14% VSS | sign-off, run S (estimate: macro power from abstract models) |
-| Workload power (TT) | stated | 61.146 mW | 61.146 mW | sign-off, run S |
-| Standard-cell area with spares | unchanged in revision B | 7,725.0 um2 | 7,725.0 um2 | sign-off, run S |
-| Layers above M7 in the GDS | none | none | none | own check `gds-layers`, run T |
-| Spare cells | about 1% of standard-cell area | 74 groups, 70.1 um2, 0.95% | 28 gates of 13 groups in use, the other 712 tied and open | own check `spare-cells`, run T |
-| Revision B: cells added, removed, moved, resized | 0 | | 0, 0, 0, 0 | sign-off `frozen`, run S |
-| Revision B: M6, M7, V5, V6 | unchanged | | unchanged | sign-off `frozen`, own check `gds-compare`, run T |
-| Revision B: nets routed again | the patch's 56 | | 56 | sign-off `frozen`, run S |
+| Target | Limit | Release 1.1 (850 MHz) | Revision B (850 MHz) | Grade (1.0 GHz) | Run |
+|---|---|---|---|---|---|
+| Clock `clk_core` | 1.176 ns, grade 1.0 ns | met | met | met | sign-off, S and V5 |
+| Clock `clk_cfg` | 5.0 ns, asynchronous | met in both modes | met in both modes | met in both modes | sign-off, S and V5 |
+| Setup at SS, `func` | release 1.1 at least 150 ps, grade at least 10 ps | +156.8 ps | +156.8 ps | +26.0 ps | sign-off, S and V5 |
+| Hold at FF, both modes | at least 5 ps | +7.6 ps | +7.9 ps | +8.5 ps | sign-off, S and V5 |
+| Messages per cycle, workload | at least 1.98 | 2.000 | 2.000 | 2.000 | bench `workload` |
+| Frames per cycle, workload | at least 0.495 | 0.500 | 0.500 | 0.500 | bench `workload` |
+| Latency, last operand to first beat | at most 13 | 12 (10 for a lone last operand) | 12 | 12 | bench `latency` |
+| Synthesized cells, area | at most 6,419 um2 for the grade | 37,601, 6,127 um2 | 37,912 | 37,693, 6,160 um2 (47.7% with macros) | synthesis |
+| SLVT, LVT, RVT share | SLVT at most 35% | 0.8%, 2.3%, 96.9% of 44,869 cells | the same cells | 0.3%, 1.7%, 97.9% of 45,252 cells | own check `vt-mix`, T and V5's layout |
+| Hold buffers (after routing) | stated | 431 (3) | the same cells | 604 (27) | `make reports` |
+| Static IR drop | at most 2.5% per rail; grade 2.04% VDD, 2.08% VSS | 2.11% VDD, 2.14% VSS | 2.11% VDD, 2.14% VSS | 1.68% VDD, 1.70% VSS | sign-off, S and V5 (estimate) |
+| Left to the chip of 17.5 mV | stated | 2.7 mV VDD, 2.5 mV VSS | the same | 5.7 mV VDD, 5.6 mV VSS | sign-off, O and V5 |
+| Workload power (TT), energy per message | stated | 61.146 mW, 36.0 pJ | 61.146 mW | 71.695 mW, 35.8 pJ | sign-off, S and V5 |
+| Standard-cell area with spares | stated | 7,725.0 um2 | 7,725.0 um2 | 7,791.1 um2 | sign-off, S and V5 |
+| Signal wire | stated | 447,392 um | | 446,421 um | sign-off, S and V5 |
+| Mean `clk_core` arrival at port registers, SS / FF | grade within 10 / 5 ps of release 1.1 | 285.2 / 159.9 ps | unchanged tree | 293.2 / 160.2 ps | sign-off, V2 and V5 |
+| Mean `clk_cfg` arrival at port registers, SS / FF | grade within 10 / 5 ps of release 1.1 | 86.2 / 48.0 ps | unchanged tree | 90.4 / 52.2 ps | sign-off, V2 and V5 |
+| Clock skew, all registers / port registers, SS | stated | 22.5 / 10.8 ps | | 37.2 / 31.8 ps | sign-off, V2 and V5 |
+| Layers above M7 in the GDS | none | none | none | none | own check `gds-layers` |
+| Spare cells | about 1% of standard-cell area | 74 groups, 70.1 um2, 0.95% | 28 gates in use, 712 tied and open | 74 groups, 814 cells | own check `spare-cells` |
+| Footprint | release 1.1's ports, pins, pin order, outline | | unchanged | unchanged | sign-off `frozen`, V5 |
+| Revision B: cells added, removed, moved, resized | 0 | | 0, 0, 0, 0 | | sign-off `frozen`, S |
+| Revision B: M6, M7, V5, V6 | unchanged | | unchanged | | sign-off `frozen`, `gds-compare`, T |
+| Revision B: nets routed again | the patch's 56 | | 56 | | sign-off `frozen`, S |
 
 ## Hand-off
 
@@ -96,15 +118,28 @@ into `build/handoff/` and checks them against it. The integration notes
 | Flow to routed GDS on M2 to M7 | no overflow, no router violations, timing met at both corners in both modes |
 | Release 1.1 layout | `make final` builds it again equal to the release run's DEF (`make release-1.1-check`) |
 | Revision B layout | `make revb-eco`: 28 spare gates, 56 nets routed on M2 to M5, M6, M7, V5 and V6 unchanged, no cell added, removed, moved or resized |
-| Whole sign-off, release bars | SIGNOFF PASS for both configurations (run T); both pending lists are empty |
-| Project faults | 8 in `signoff/ade.toml`, and the same 8 and an M6 jog in `signoff/ade_revb.toml`, each planted in what its configuration reads and caught |
-| Own checks | scan shift through 16 chains, four-state reset (RTL, synthesis, final), SLVT share, GDS layers, clock tree, spare cells on both layouts, and the layer comparison of revision B: all pass (run T) |
+| Whole sign-off, release bars | SIGNOFF PASS for release 1.1 and revision B (run T), with no pending row |
+| Grade layout | `make grade-final`: synthesis to 1.0 ns, the released floorplan, the grade's grid and trees; `make grade-bumps-check` holds the bump file to its DEF |
+| Grade sign-off | run V5: every check passes but the pending `bench` and `gatesim` item `reset_core` and the `coverage` and `mutants` checks that need it (SIGNOFF OPEN); faults 8 of 8 (run V5b) |
+| Project faults | 8 in `signoff/ade.toml`, the same 8 and an M6 jog in `signoff/ade_revb.toml`, and the same 8 in `signoff/ade_1g.toml`, each planted in what its configuration reads and caught |
+| Own checks | scan shift through 16 chains, four-state reset (RTL, synthesis, final), SLVT share, GDS layers, clock tree at SS and FF in both modes with the slew at register clock pins, spare cells on all three layouts, the layer comparison of revision B, and the grade's clock arrival against release 1.1's |
 | RTL freeze and outline | frozen at commit 32fbceb; die 127.98 x 165.78 um, set in `flow/config.mk` and held by the locked limits |
-| Testbench lock | the released testbench, reference model, memory and clock-gate models are locked; the project's copies equal them and sign-off's lock check passes for both configurations |
-| Hand-off views | built by `make handoff` from revision B's layout and checked against it; every port arc of both timing views within 1% or 0.5 ps of sign-off's timing (runs U) |
+| Testbench lock | the released testbench, reference model, memory and clock-gate models, revision B's bench patch and the grade's limits are locked; the project's copies equal them and sign-off's lock check passes for all three configurations |
+| Hand-off views | built by `make handoff` from revision B's layout and by `make handoff-1g` from the grade's, each checked against its layout; every port arc of both timing views within 1% or 0.5 ps of sign-off's timing (runs U); the grade's abstract equals revision B's in outline and signal pins |
 
 Open or estimated:
 
+- The grade's sign-off is open on the locked bench's `reset_core` run, which
+  needs two register accesses within the header sweep and fits only below
+  922 MHz (`signoff/pending`). `coverage` and `mutants` are therefore not
+  measured on the grade; they are revision B's on the same RTL and bench.
+- The grade's clock root buffers were chosen from four tree trials in the
+  flow's extraction; the arrival they give depends on the placement, so a
+  change ahead of the tree needs the trials again (`make grade-clock-arrival`
+  fails if it drifts).
+- Clock gates' clock pins reach 85 ps of slew at SS in release 1.1 (the own
+  clock tree check reports them; sign-off bounds 60 ps at the typical corner
+  at register pins, and Liberty's limits at every pin).
 - Sign-off's drc checks 45 of the die's 221 windows in a run, so no single run
   judges the whole die. Each of the 49 grid windows that hold revision B's
   patch was drawn by a clean drc run (`runs/revb_drc_windows.txt`): seeds 1 to
@@ -141,10 +176,11 @@ step. `build/` is the build folder.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command of CI: sign-off's lock, design, bench, coverage and mutants checks of release 1.1, lock, design and bench of revision B's patched copy, the flow through placement with its checks, equivalence of the placed netlist with the RTL, the early sign-off run on the placed design, and the four-state reset checks |
+| `make ci` | The test command of CI: sign-off's lock, design, bench, coverage and mutants checks of release 1.1, lock, design and bench of revision B's patched copy, lock and design of the grade and its early sign-off run on its synthesized netlist, the flow through placement with its checks, equivalence of the placed netlist with the RTL, the early sign-off run on the placed design, and the four-state reset checks |
 | `make final` | Release 1.1: synthesis to the routed GDS, DEF and netlist in `build/final` |
 | `make revb-eco` | Revision B: the patched copy, its synthesis, and the metal-only change of `build/final` into `build/revb/final` |
-| `make signoff` | Both layouts, the whole sign-off run of each configuration under the release bars, the own checks of each, the workload power by group and the hand-off views of revision B |
+| `make grade-final` | The 1.0 GHz grade: synthesis of revision B's copy to 1.0 ns through the routed GDS in `build/ade_1g/final` (`make grade-TARGET` runs any flow target for the grade) |
+| `make signoff` | All three layouts, the whole sign-off run of each configuration (release 1.1 and revision B under the release bars, the grade without them while its pending rows stand), the own checks of each, the grade's clock arrival, the workload power by group and the hand-off views of revision B and of the grade |
 | `make signoff-record` | A whole sign-off run of each configuration that writes its figures to `runs/signoff.csv` |
 | `make revb-drc-seeds`, `make revb-drc-windows` | Sign-off's drc on revision B with other seeds, and the windows of the patch that each clean run drew |
 | `make reports`, `make port-timing`, `make power-groups` | Timing and cell figures of each routed stage, hold buffers by kind, scan links by clock path, port slack from sign-off's parasitics, and workload power by group |
