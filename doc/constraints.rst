@@ -2,7 +2,10 @@ Timing constraints
 ==================
 
 The block has two clocks and two modes. ``constraints/ade_func.sdc`` describes normal operation and
-``constraints/ade_shift.sdc`` scan shift. The same files serve every step of the flow and sign-off. Times are in ps and
+``constraints/ade_shift.sdc`` scan shift. The same files serve every step of the flow and sign-off. The 1.0 GHz grade
+has its own pair, ``constraints/ade_1g_func.sdc`` and ``constraints/ade_1g_shift.sdc``: ``clk_core`` at 1000 ps, the
+port budgets at the same share of the period (40%, 45% and 50%) and the crossing and reset bound at one period. Every
+other line is the same. Times are in ps and
 loads in fF, the units of the ASAP7 libraries.
 
 Clocks

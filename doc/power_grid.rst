@@ -191,3 +191,32 @@ of the specification (3.5 mW for each 256x64 macro, 2.5 mW for each 64x64 macro)
 - The first grid, with single-rail spine bundles and no straps over the headers, gave 30.6 mV (4.38%) on VDD and
   31.8 mV (4.54%) on VSS at the same power.
 - Standard cells drop at most 8.6 mV on VDD and 9.6 mV on VSS, against 17.6 mV on VDD with the first grid.
+
+1.0 GHz grade
+-------------
+
+At 1.0 GHz every dynamic term rises by about 18%, and this grid drops 17.3 mV on VDD and 17.6 mV on VSS (2.51%, run
+V0). The chip's own drop up to the bumps rises by the same share, so the grade keeps the chip's share only below
+14.3 mV on VDD and 14.6 mV on VSS. The grade's grid (``flow/pdn_1g.tcl``) keeps the bump plan and every M7 strap of
+this one and halves the pitch of the M6 pairs to 2.7 um, since most of the drop arises on M6 between the spine
+bundles and the far header. Spine bundles of six straps in place of four gained only 1.2 mV on VSS.
+
+.. list-table:: Grade, sign-off figures at 1.0 GHz power (run V5)
+   :header-rows: 1
+
+   * - Rail
+     - Worst drop
+     - Grade's target
+     - Worst instance
+   * - VDD
+     - 11.8 mV (1.68%)
+     - 14.3 mV (2.04%)
+     - header macro of bank 1
+   * - VSS
+     - 11.9 mV (1.70%)
+     - 14.6 mV (2.08%)
+     - header macro of bank 2
+
+The denser M6 takes 18% of M6's global-route capacity, and the routed grade has no overflow and no router violation.
+``make grade-bumps`` writes the grade's sources (``signoff/ade_1g_bumps.toml``) from its DEF with
+``flow/bump_plan_1g.tcl``, and ``make grade-bumps-check`` holds the committed file to it.
