@@ -331,6 +331,16 @@ Area is the die area. Each run has its record beside this file.
      - 0
      - 21,217
      - ``speed_grade_1g.rst``, ``signoff.csv``
+   * - V6
+     - 3
+     - release 1.3, ``make signoff`` of all three configurations
+     - +156.8, +156.8 and +26.0 (sign-off)
+     - 0
+     - +7.6, +7.9 and +8.5 (sign-off)
+     - 0
+     - 0
+     - 21,217
+     - ``make_signoff_release.txt``
 
 Run E is the layout of commit c1c7119: the same flow as run D with the pad
 via on M7 and the header memories 72 nm from the operand memories. It failed
@@ -411,4 +421,8 @@ constraints in place of the grade's; it failed ``sdc`` as expected
 final layout with ``--record`` (commit 640494d's flow, DEF equal to the last
 tree trial's). Its only failure was one fault, whose expected failing run is
 the pending ``reset_core``; the fault now expects any bench run, and
-sign-off's faults check alone was run again (run V5b).
+sign-off's faults check alone was run again (run V5b, 8 of 8). Run V6 is
+``make signoff`` on a clean checkout of commit 5dec1c3, release 1.3: SIGNOFF
+PASS for release 1.1 and revision B under the release bars, SIGNOFF OPEN for
+the grade with only its pending rows failing, and every own and hand-off
+check passing (134 min).

@@ -172,7 +172,7 @@ pairs differ. On the same placement two BUFx4 in series added 63 ps at SS and
    * - ``clk_cfg``, SS
      - 90.4
      - 86.2
-     - +4.2
+     - +4.1
      - 10
    * - ``clk_cfg``, FF
      - 52.2
@@ -198,7 +198,9 @@ which sign-off read as +26.0 ps.
 Figures
 -------
 
-Run V5 is a whole sign-off of the final layout with ``--record``.
+Run V5 is a whole sign-off of the final layout with ``--record``. Run V6,
+``make signoff`` of the release on a clean checkout, built the same DEF and gave
+the same figures.
 
 .. list-table::
    :header-rows: 1

@@ -17,10 +17,16 @@ product's place: the same die, pins, pin order, M7 supply straps and bump grid,
 and the same mean clock arrival at the port registers within 8 ps at SS and
 0.3 ps at FF for `clk_core`. Its layout, figures and the changes that closed it
 are in `runs/speed_grade_1g.rst`; its configuration is `signoff/ade_1g.toml`.
-The figures below come from run V5 (whole sign-off of the grade with
-`--record`, flow of commit 640494d) and the releases' earlier runs S and T.
-`make signoff` on a clean checkout builds and judges all three layouts; the
-release run of this commit has not been made yet.
+`make signoff` on a clean checkout of commit 5dec1c3 (run V6, 134 min,
+`runs/make_signoff_release.txt`) rebuilt release 1.1's and revision B's DEFs
+equal to their release runs' byte for byte, built the grade, and gave SIGNOFF
+PASS under the release bars for release 1.1 (30 checks) and revision B (31),
+with nothing pending, and SIGNOFF OPEN for the grade (27 checks passed, faults
+8 of 8 and the record among them; open as below). Every own check of the three
+layouts, the grade's clock arrival and the hand-off checks of revision B and
+the grade passed. The grade's figures below come from run V5 (whole sign-off
+with `--record`) and equal run V6's; the grade's DEF has the same checksum in
+both (3a7f5d95...1c49ee).
 
 The grade's sign-off is not a pass: the locked bench's `reset_core` run fails
 at 1.0 GHz on the unchanged RTL, because two register accesses at 200 MHz
@@ -61,8 +67,9 @@ holds its ports, pins, pin order and outline to release 1.1's final DEF.
 
 ## Targets and results
 
-Figures come from runs S and T (release 1.1 and revision B) and run V5 (the
-grade) in `runs/runs.rst`, as the last column says.
+Figures come from runs S and T (release 1.1 and revision B) and runs V5 and V6
+(the grade) in `runs/runs.rst`, as the last column says. Later commits than
+5dec1c3 change documents and run records only.
 
 | Target | Limit | Release 1.1 (850 MHz) | Revision B (850 MHz) | Grade (1.0 GHz) | Run |
 |---|---|---|---|---|---|
