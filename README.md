@@ -147,6 +147,11 @@ Open or estimated:
 - Clock gates' clock pins reach 85 ps of slew at SS in release 1.1 (the own
   clock tree check reports them; sign-off bounds 60 ps at the typical corner
   at register pins, and Liberty's limits at every pin).
+- In shift mode, with `scan_en` high, the installed OpenSTA drops the rising
+  clock arc of the ASAP7 clock gates held open, so most `clk_core` flops get no
+  rising clock there. The own clock tree check lifts the input constants in
+  that case and says so in a note. Whether other shift-mode timing of the
+  flow's own scripts loses checks on those flops was not examined.
 - Sign-off's drc checks 45 of the die's 221 windows in a run, so no single run
   judges the whole die. Each of the 49 grid windows that hold revision B's
   patch was drawn by a clean drc run (`runs/revb_drc_windows.txt`): seeds 1 to
