@@ -15,3 +15,9 @@ four-state-synth:
 
 four-state-final:
 	@tools/four_state_reset.sh netlist final $(CHECKED_NETLIST)
+
+# RESET PROBE
+# The reset_core probe of backdoor writes while a command waits, at 850 MHz and 1.0 GHz
+.PHONY: reset-probe
+reset-probe: revb-sources
+	@tools/reset_probe.sh
