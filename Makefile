@@ -310,10 +310,12 @@ signoff: final $(FLOW_DIR)/ade_placed.def $(REVB_INPUTS) grade-final grade-place
 	@failed=0; \
 	$(MAKE) release-1.1-check || failed=1; \
 	$(MAKE) revb-check || failed=1; \
+	$(MAKE) grade-check || failed=1; \
 	$(MAKE) grade-bumps-check || failed=1; \
 	$(MAKE) signoff-run || failed=1; \
 	$(MAKE) signoff-run-revb || failed=1; \
 	$(MAKE) signoff-run-1g || failed=1; \
+	$(MAKE) reset-probe || failed=1; \
 	$(MAKE) own-checks SIGNOFF_PARASITICS=$(SIGNOFF_DIR)/ade/parasitics || failed=1; \
 	$(MAKE) own-checks-revb || failed=1; \
 	$(MAKE) own-checks-1g || failed=1; \
@@ -329,7 +331,7 @@ signoff: final $(FLOW_DIR)/ade_placed.def $(REVB_INPUTS) grade-final grade-place
 # CI
 .PHONY: ci ci-flow
 ci: signoff-function signoff-function-revb signoff-function-1g ci-flow signoff-early signoff-early-1g \
-	four-state-rtl four-state-synth
+	four-state-rtl four-state-synth reset-probe
 
 ci-flow: place floorplan-targets equivalence timing $(FLOW_DIR)/ade_placed.png
 

@@ -31,6 +31,17 @@ grade-%: grade-sources FORCE
 	$(GRADE_MAKE) $*
 
 GRADE_FINAL_DIR := $(GRADE_DIR)/final
+
+# RELEASE 1.3
+# The grade's layout of release 1.3, which make grade-final must build again byte for byte
+GRADE_DEF_SHA256 := 3a7f5d9555bd161fe38c4f83fd6f9eab787fea44db268197ab1e923d901c49ee
+
+.PHONY: grade-check
+grade-check: grade-final
+	@sum=$$(sha256sum $(GRADE_FINAL_DIR)/ade.def | cut -d' ' -f1); \
+	if [ "$$sum" = "$(GRADE_DEF_SHA256)" ]; then \
+		echo "PASS grade_def: $(GRADE_FINAL_DIR)/ade.def equals release 1.3's DEF ($$sum)"; \
+	else echo "FAIL grade_def: $(GRADE_FINAL_DIR)/ade.def has $$sum, release 1.3's DEF has $(GRADE_DEF_SHA256)"; exit 1; fi
 GRADE_PLACED_DEF := $(GRADE_DIR)/flow/ade_placed.def
 
 .PHONY: grade-placed-def
