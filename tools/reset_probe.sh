@@ -75,4 +75,14 @@ expect "fault, released bench, 850 MHz" "$(run released_fault "$period_850")" FA
 expect "fault, released bench, 1.0 GHz" "$(run released_fault 1.0)" FAIL "backdoor header read bank 0 address 00;$late;register 04 mismatch;register 05 mismatch;register 06 mismatch"
 expect "fault, probe removed, 850 MHz" "$(run probe_removed_fault "$period_850")" PASS ""
 expect "fault, probe removed, 1.0 GHz" "$(run probe_removed_fault 1.0)" PASS ""
+
+# PERIOD SWEEP
+# The released bench's latest acknowledge against the bound, from 1.0 ns to 850 MHz
+for period in 1.0 1.05 1.08 1.1 1.12 1.13 1.15 "$period_850"; do
+  log=$(run released "$period")
+  latest=$(sed -n 's/.*MARGIN write acknowledged \([0-9.]*\) ns after the reset.*/\1/p' "$log" | sort -n | tail -1)
+  bound=$(sed -n 's/.*MARGIN .* bound \([0-9.]*\) ns/\1/p' "$log" | head -1)
+  echo "sweep reset_probe: period $period ns: $(grep -o '^BENCH [A-Z]*' "$log" | tail -1), latest acknowledge ${latest:-none} ns, bound ${bound:-none} ns"
+  [ -n "$latest" ] && [ -n "$bound" ] || { echo "FAIL reset_probe: no acknowledge time at period $period ns"; status=1; }
+done
 exit $status
