@@ -11,8 +11,11 @@ FINAL_DIR ?= $(BUILD)/final
 
 include tools/handoff_tools.mk
 
+HANDOFF_SHIFT_LIB_DIR := $(HANDOFF_DIR)/shift_lib
+HANDOFF_SHIFT_LIBS := $(addprefix $(HANDOFF_SHIFT_LIB_DIR)/,$(filter %_SS_nldm_220123.lib %_FF_nldm_220123.lib,$(SHIFT_SEQ_LIBS)))
+
 HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/,ade.gds ade.lef ade.v ade_ss.lib ade_ff.lib \
-	ade_ss.spef ade_ff.spef ade_func.sdc ade_shift.sdc)
+	ade_ss.spef ade_ff.spef ade_func.sdc ade_shift.sdc) $(HANDOFF_SHIFT_LIBS)
 
 .PHONY: handoff handoff-views handoff-check
 handoff: handoff-views
@@ -97,13 +100,30 @@ $(HANDOFF_DIR)/ade_ff.lib: $(HANDOFF_INPUTS)/6_final.odb $(HANDOFF_DIR)/ade_ff.s
 		$(HANDOFF_TIMER_SETTINGS)
 	$(call run_timing_view,ff,$(call orfs_value,FAST_LIB_FILES))
 
+# SEQUENTIAL LIBRARIES FOR SHIFT MODE
+# The shift constraints are resolved and must be timed with the sequential libraries
+# whose clock gates keep their CLK to GCLK arc under scan_en, so these copies go with
+# the views. The chip reads them in place of the kit's SEQ files at SS and FF.
+$(HANDOFF_SHIFT_LIB_DIR)/%.lib: $(SHIFT_LIB_DIR)/%.lib
+	@mkdir -p $(dir $@)
+	cp $< $@
+
+# The flow's library list of a corner with the SEQ files taken from the hand-off
+handoff_libraries = $(subst $(SHIFT_LIB_DIR)/,$(HANDOFF_SHIFT_LIB_DIR)/,$(call shift_libraries,$(call orfs_value,$(1))))
+
 # CONSTRAINTS BY MODE
 # OpenROAD resolves the constraints on the slow corner's parasitics, as sign-off does,
 # so that each port delay refers to the register that sign-off picks at SS. The
 # router's timer picked another one for revision B.
+# Both modes are resolved with the shift-mode SEQ libraries, as sign-off times them.
+# With the kit's own files no register behind a clock gate has a clock in shift, and
+# the shift file refers its ports to another register. Function mode is the same
+# with either.
+HANDOFF_SLOW_SHIFT_LIBS := $(filter %_SS_nldm_220123.lib,$(SHIFT_LIB_FILES))
+
 define run_mode_sdc
 	$(call logged,env \
-		MODE_LIBS="$(call orfs_value,SLOW_LIB_FILES)" \
+		MODE_LIBS="$(call shift_libraries,$(call orfs_value,SLOW_LIB_FILES))" \
 		MODE_LEFS="$(handoff_lefs)" \
 		MODE_DEF=$(HANDOFF_INPUTS)/ade.def \
 		MODE_SPEF=$(HANDOFF_DIR)/ade_ss.spef \
@@ -112,10 +132,12 @@ define run_mode_sdc
 		openroad -threads $(HANDOFF_THREADS) -exit -no_init -no_splash flow/mode_sdc.tcl,$(HANDOFF_DIR)/logs/$(notdir $(basename $(2))).log)
 endef
 
-$(HANDOFF_DIR)/ade_func.sdc: $(HANDOFF_FUNC_SDC) $(HANDOFF_INPUTS)/ade.def $(HANDOFF_DIR)/ade_ss.spef flow/mode_sdc.tcl
+$(HANDOFF_DIR)/ade_func.sdc: $(HANDOFF_FUNC_SDC) $(HANDOFF_INPUTS)/ade.def $(HANDOFF_DIR)/ade_ss.spef flow/mode_sdc.tcl \
+		$(HANDOFF_SLOW_SHIFT_LIBS)
 	$(call run_mode_sdc,$<,$@)
 
-$(HANDOFF_DIR)/ade_shift.sdc: $(HANDOFF_SHIFT_SDC) $(HANDOFF_INPUTS)/ade.def $(HANDOFF_DIR)/ade_ss.spef flow/mode_sdc.tcl
+$(HANDOFF_DIR)/ade_shift.sdc: $(HANDOFF_SHIFT_SDC) $(HANDOFF_INPUTS)/ade.def $(HANDOFF_DIR)/ade_ss.spef flow/mode_sdc.tcl \
+		$(HANDOFF_SLOW_SHIFT_LIBS)
 	$(call run_mode_sdc,$<,$@)
 
 # CHECK OF THE VIEWS
