@@ -7,6 +7,7 @@ HANDOFF_THREADS := 4
 HANDOFF_FUNC_SDC ?= constraints/ade_func.sdc
 HANDOFF_SHIFT_SDC ?= constraints/ade_shift.sdc
 HANDOFF_SIGNOFF_PARASITICS ?= $(SIGNOFF_DIR)/ade_revb/parasitics
+HANDOFF_SIGNOFF_TIMING ?= $(SIGNOFF_DIR)/ade_revb/timing
 FINAL_DIR ?= $(BUILD)/final
 
 include tools/handoff_tools.mk
@@ -153,6 +154,16 @@ define check_handoff_views
 		timeout 600 sta -no_splash -exit checks/handoff_views.tcl)
 	$(call check_view_ports,ss,SS,SLOW_LIB_FILES)
 	$(call check_view_ports,ff,FF,FAST_LIB_FILES)
+	$(call check_mode_references,func)
+	$(call check_mode_references,shift)
+endef
+
+# REFERENCE REGISTERS OF THE MODES
+# Every port delay of a mode must refer to the same register and clock as sign-off's
+# constraints of that mode at SS.
+define check_mode_references
+	$(call run_check,mode_references_$(1),timeout 600 python3 checks/mode_references.py $(1) \
+		$(HANDOFF_DIR)/ade_$(1).sdc $(HANDOFF_SIGNOFF_TIMING)/$(1)/SS/effective.sdc)
 endef
 
 # PORT TIMING OF THE VIEWS
