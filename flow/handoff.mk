@@ -156,6 +156,8 @@ define check_handoff_views
 	$(call check_view_ports,ff,FF,FAST_LIB_FILES)
 	$(call check_mode_references,func)
 	$(call check_mode_references,shift)
+	$(call check_shift_constraints,ss,SLOW_LIB_FILES)
+	$(call check_shift_constraints,ff,FAST_LIB_FILES)
 endef
 
 # REFERENCE REGISTERS OF THE MODES
@@ -164,6 +166,20 @@ endef
 define check_mode_references
 	$(call run_check,mode_references_$(1),timeout 600 python3 checks/mode_references.py $(1) \
 		$(HANDOFF_DIR)/ade_$(1).sdc $(HANDOFF_SIGNOFF_TIMING)/$(1)/SS/effective.sdc)
+endef
+
+# SHIFT CONSTRAINTS AS THE CHIP READS THEM
+# The hand-off netlist, parasitics and shift constraints, with the SEQ libraries of
+# the hand-off, at each corner. Every reference pin must see its clock's rising edge
+# and every port must be timed.
+define check_shift_constraints
+	$(call run_check,shift_constraints_$(1),env \
+		CHECK_CORNER=$(1) \
+		CHECK_LIBS="$(call handoff_libraries,$(2))" \
+		CHECK_NETLIST=$(HANDOFF_DIR)/ade.v \
+		CHECK_SPEF=$(HANDOFF_DIR)/ade_$(1).spef \
+		CHECK_SDC=$(HANDOFF_DIR)/ade_shift.sdc \
+		timeout 1800 sta -no_splash -exit checks/shift_constraints.tcl)
 endef
 
 # PORT TIMING OF THE VIEWS
