@@ -158,6 +158,8 @@ define check_handoff_views
 	$(call check_mode_references,shift)
 	$(call check_shift_constraints,ss,SLOW_LIB_FILES)
 	$(call check_shift_constraints,ff,FAST_LIB_FILES)
+	$(call report_reference_budget,func)
+	$(call report_reference_budget,shift)
 endef
 
 # REFERENCE REGISTERS OF THE MODES
@@ -180,6 +182,23 @@ define check_shift_constraints
 		CHECK_SPEF=$(HANDOFF_DIR)/ade_$(1).spef \
 		CHECK_SDC=$(HANDOFF_DIR)/ade_shift.sdc \
 		timeout 1800 sta -no_splash -exit checks/shift_constraints.tcl)
+endef
+
+# REFERENCE REGISTERS AT FF
+# Sign-off picks the register nearest the mean arrival again at FF. The hand-off keeps
+# the SS register, and the difference of the two arrivals at FF is reported.
+define report_reference_budget
+	$(call logged,env \
+		CHECK_CORNER=ff \
+		CHECK_MODE=$(1) \
+		CHECK_LIBS="$(call handoff_libraries,FAST_LIB_FILES)" \
+		CHECK_NETLIST=$(HANDOFF_DIR)/ade.v \
+		CHECK_SPEF=$(HANDOFF_DIR)/ade_ff.spef \
+		CHECK_SDC=$(HANDOFF_DIR)/ade_$(1).sdc \
+		CHECK_SIGNOFF_SDC=$(HANDOFF_SIGNOFF_TIMING)/$(1)/FF/effective.sdc \
+		CHECK_REPORT=$(HANDOFF_DIR)/work/reference_budget_ff_$(1).txt \
+		timeout 1800 sta -no_splash -exit checks/reference_budget.tcl,$(HANDOFF_DIR)/logs/reference_budget_ff_$(1).log)
+	@cat $(HANDOFF_DIR)/work/reference_budget_ff_$(1).txt
 endef
 
 # PORT TIMING OF THE VIEWS
