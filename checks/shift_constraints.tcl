@@ -165,7 +165,7 @@ if {[llength $untimed_inputs] || [llength $untimed_outputs]} {
         ([llength $untimed_inputs] inputs with $untimed_scan of $scan_inputs scan inputs, [llength $untimed_outputs] outputs\
         with $untimed_scan_outputs scan outputs)"
 }
-set figures "$unconstrained unconstrained endpoints in all, [join $arrivals {, }], held constant: [join $constants { }]"
+set figures [join [concat [list "$unconstrained unconstrained endpoints in all"] $arrivals [list "held constant: [join $constants { }]"]] {, }]
 if {[llength $faults]} {
     puts "FAIL shift_constraints_$corner: [join $faults {; }]; $figures"
     exit 1
