@@ -45,17 +45,26 @@ gds-layers:
 
 # CLOCK TREE AT EACH CORNER AND MODE
 # Each corner reads its own libraries and its own SPEF from SIGNOFF_PARASITICS, in a
-# session of its own for each mode. Every session runs even when one fails.
+# session of its own for each mode. Every session runs even when one fails. Shift
+# reads the shift copies of the sequential libraries, in which a clock gate held open
+# by scan_en passes the rising edge, as in sign-off's shift timing.
 CHECK_SLOW_LIBS ?= $(call orfs_value,SLOW_LIB_FILES)
 CHECK_FAST_LIBS ?= $(call orfs_value,FAST_LIB_FILES)
+CHECK_SHIFT_SLOW_LIBS ?= $(call shift_libraries,$(CHECK_SLOW_LIBS))
+CHECK_SHIFT_FAST_LIBS ?= $(call shift_libraries,$(CHECK_FAST_LIBS))
 CHECK_FUNC_SDC ?= $(SDC)
 CHECK_SHIFT_SDC ?= $(SHIFT_SDC)
 
-clock-tree:
+clock-tree: $(SHIFT_LIB_FILES)
 	$(call run_check,clock_tree,failed=0; lefs="$(check_lefs)"; \
 		for corner in SS FF; do \
-			if [ $$corner = SS ]; then libraries="$(CHECK_SLOW_LIBS)"; else libraries="$(CHECK_FAST_LIBS)"; fi; \
 			for mode in func shift; do \
+				case $$corner-$$mode in \
+					(SS-func) libraries="$(CHECK_SLOW_LIBS)";; \
+					(FF-func) libraries="$(CHECK_FAST_LIBS)";; \
+					(SS-shift) libraries="$(CHECK_SHIFT_SLOW_LIBS)";; \
+					(FF-shift) libraries="$(CHECK_SHIFT_FAST_LIBS)";; \
+				esac; \
 				if [ $$mode = func ]; then sdc="$(CHECK_FUNC_SDC)"; else sdc="$(CHECK_SHIFT_SDC)"; fi; \
 				env CHECK_CORNER=$$corner CHECK_MODE=$$mode CHECK_LIBS="$$libraries" CHECK_LEFS="$$lefs" \
 					CHECK_DEF=$(CHECKED_DEF) CHECK_SDC="$$sdc" CHECK_SPEF=$(SIGNOFF_PARASITICS)/$$corner.spef \

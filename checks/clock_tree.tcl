@@ -102,26 +102,6 @@ if {[llength $bare_clock_drivers]} {
     fail "[llength $bare_clock_drivers] clock nets lack parasitics in $::env(CHECK_SPEF), first driven by [lindex $bare_clock_drivers 0]"
 }
 
-# CLOCK GATES HELD OPEN
-# Shift holds every clock gate open through its test enable. OpenSTA then takes the
-# gate's conditional CLK to GCLK arc, which has no rising edge in the ASAP7 gates, and
-# drops the default arc that has one, so no rising clock reaches the flops behind the
-# gates. The constants on the inputs are lifted once a gate is held open, and the
-# gates then pass both edges as they do in shift.
-set held_open 0
-foreach gate [get_cells -hierarchical -filter "is_clock_gate == 1" *] {
-    foreach pin [get_pins -of_objects $gate -filter "direction == input"] {
-        if {![get_property $pin is_clock] && [sta::pin_sim_logic_value $pin] eq "1"} {
-            incr held_open
-            break
-        }
-    }
-}
-if {$held_open} {
-    unset_case_analysis [all_inputs]
-    puts "note: $scene: $held_open clock gates held open by a constant, constants on the inputs lifted"
-}
-
 # CLOCK PINS
 # Every clock input of a flop, clock gate or macro, by the clocks that reach it. The
 # header memories' write clock is no register clock to OpenSTA, so the pins are taken
@@ -153,11 +133,24 @@ foreach clock [get_clocks *] {
     }
     set name [get_name $clock]
     set latencies {}
+    set unclocked {}
     foreach pin [all_registers -clock $name -edge_triggered -clock_pins] {
         if {[[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} {
             continue
         }
-        lappend latencies [pin_value $pin arrival_max_rise]
+        set arrival [get_property $pin arrival_max_rise]
+        if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
+            lappend unclocked [get_full_name $pin]
+            continue
+        }
+        lappend latencies $arrival
+    }
+
+    # A clock gate whose CLK to GCLK arc is conditional passes no rising edge once
+    # case analysis fixes its enables, as the kit's libraries do in shift. The flops
+    # behind it would go untimed, so they fail the check.
+    if {[llength $unclocked]} {
+        fail "[llength $unclocked] flops on $name get no rising clock edge, first [lindex $unclocked 0]"
     }
     if {[llength $latencies] == 0} {
         fail "cannot run: no registers on $name"
