@@ -34,7 +34,7 @@ define run_check
 	[ $$status -eq 0 ] && ! grep -q '^FAIL' $(CHECKS_DIR)/$(1).log
 endef
 
-.PHONY: vt-mix gds-layers clock-tree floorplan-targets-check own-checks
+.PHONY: vt-mix gds-layers clock-tree scan-hold floorplan-targets-check own-checks
 
 vt-mix:
 	$(call run_check,vt_mix,env CHECK_LEFS="$(check_lefs)" CHECK_DEF=$(CHECKED_DEF) \
@@ -76,6 +76,22 @@ clock-tree: $(SHIFT_LIB_FILES)
 		done; \
 		exit $$failed)
 
+# SCAN HOLD IN SHIFT
+# Every scan input must have a hold check in shift at SS and at FF, one session per
+# corner on sign-off's SPEF of that corner.
+scan-hold: $(SHIFT_LIB_FILES)
+	$(call run_check,scan_hold,failed=0; lefs="$(check_lefs)"; \
+		for corner in SS FF; do \
+			if [ $$corner = SS ]; then libraries="$(CHECK_SHIFT_SLOW_LIBS)"; else libraries="$(CHECK_SHIFT_FAST_LIBS)"; fi; \
+			env CHECK_CORNER=$$corner CHECK_LIBS="$$libraries" CHECK_LEFS="$$lefs" CHECK_DEF=$(CHECKED_DEF) \
+				CHECK_SDC=$(CHECK_SHIFT_SDC) CHECK_SPEF=$(SIGNOFF_PARASITICS)/$$corner.spef \
+				timeout 1800 openroad -exit -no_init -no_splash -threads $(CHECK_THREADS) checks/scan_hold.tcl; \
+			status=$$?; \
+			if [ $$status -eq 124 ]; then echo "FAIL scan_hold: $$corner shift: timed out"; fi; \
+			if [ $$status -ne 0 ]; then failed=1; fi; \
+		done; \
+		exit $$failed)
+
 # The floorplan targets of a placed DEF as it is. Unlike floorplan-targets, this
 # remakes nothing, so it can judge a copy of the DEF.
 floorplan-targets-check:
@@ -110,7 +126,7 @@ power-groups:
 	@sed -n '/^group /,/^$$/p' $(CHECKS_DIR)/power_groups.log
 
 # ALL CHECKS
-OWN_CHECKS := scan-shift four-state-rtl four-state-synth four-state-final vt-mix gds-layers clock-tree spare-cells
+OWN_CHECKS := scan-shift four-state-rtl four-state-synth four-state-final vt-mix gds-layers clock-tree scan-hold spare-cells
 
 own-checks:
 	@mkdir -p $(CHECKS_DIR)
