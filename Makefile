@@ -153,6 +153,11 @@ STAGE_REPORTS := $(addprefix $(FLOW_DIR)/reports/,cts.txt grt.txt route.txt fina
 .PHONY: reports
 reports: $(STAGE_REPORTS)
 
+# Shift is timed with the shift copies of the sequential libraries.
+STAGE_TIMING_REPORTS := $(addprefix $(FLOW_DIR)/reports/,cts.txt grt.txt route.txt final.txt)
+$(STAGE_TIMING_REPORTS): export REPORT_SHIFT_LIB_DIR = $(SHIFT_LIB_DIR)
+$(STAGE_TIMING_REPORTS): $(SHIFT_LIB_FILES)
+
 $(FLOW_DIR)/reports/cts.txt: $(RESULTS)/4_cts.odb flow/report_stage.tcl
 	$(call run_stage_report,$(RESULTS)/4_cts.odb,placement,$@)
 

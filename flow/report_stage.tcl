@@ -1,9 +1,19 @@
+set mode [lindex [split [file rootname [file tail $::env(REPORT_SDC)]] _] end]
+
+# LIBRARIES
+# Shift reads the sequential libraries from the shift copies. With scan_en held at 1
+# the kit's clock gates pass no rising edge to OpenSTA, and every flop behind a gate
+# would go untimed.
 define_corners slow fast
-foreach library $::env(REPORT_SLOW_LIBS) {
-    read_liberty -corner slow $library
-}
-foreach library $::env(REPORT_FAST_LIBS) {
-    read_liberty -corner fast $library
+foreach {corner variable} {slow REPORT_SLOW_LIBS fast REPORT_FAST_LIBS} {
+    set libraries $::env($variable)
+    if {$mode eq "shift" && [regsub -all {\S*/lib/NLDM/(asap7sc7p5t_SEQ_[A-Z]+_[A-Z]+_nldm_220123\.lib)} \
+            $libraries "$::env(REPORT_SHIFT_LIB_DIR)/\\1" libraries] == 0} {
+        error "no sequential library in $variable"
+    }
+    foreach library $libraries {
+        read_liberty -corner $corner $library
+    }
 }
 read_db $::env(REPORT_DB)
 
@@ -23,7 +33,6 @@ if {$::env(REPORT_PARASITICS) eq "extraction"} {
 set ::clock_tree_built 1
 source $::env(REPORT_SDC)
 set_propagated_clock [all_clocks]
-set mode [lindex [split [file rootname [file tail $::env(REPORT_SDC)]] _] end]
 
 proc worst_slack {delay corner} {
     with_output_to_variable text {report_checks -path_delay $delay -corner $corner -format end -group_path_count 1}
