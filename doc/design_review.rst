@@ -305,6 +305,83 @@ product's place) had its own review, with five findings.
        windows, and further seeds ran with sign-off directly, each with its
        own output folder.
      - The window report of runs R and R2
+   * - DR25
+     - The grade's ``reset_core`` probe of backdoor writes while a command
+       waits was to be mended by starting the command while ``rst_core_n`` is
+       low. The interface note lets such an access be made before the reset,
+       which then clears it, and a four-cycle reset at 1.0 GHz is shorter
+       than one ``clk_cfg`` cycle, so the command would sometimes be lost.
+     - medium
+     - The stimulus that we tried holds the reset for 2 cycles plus five
+       ``clk_cfg`` cycles, raises the command only once the internal reset
+       holds, and fails if the command is acknowledged before the release.
+       It is always made after the reset, but its register write is then
+       acknowledged later than with the released stimulus (72.5 against
+       70.5 ns at 1.0 GHz), so the bench keeps the released stimulus.
+     - ``make reset-probe`` (run W1), which runs both stimuli at both clocks
+   * - DR26
+     - Faults that other probes of ``reset_core`` catch too (a command that
+       does not wait, a write right after the reset) show nothing about this
+       probe.
+     - medium
+     - A fault of its own, ``backdoor_write_while_waiting``, takes the
+       backdoor register writes only while a command waits for the sweep.
+       The released bench fails on it at 850 MHz and at 1.0 GHz (registers
+       0x04 to 0x06 read the written values), and passes with the probe taken
+       out at both clocks. No bench patch is made, so none is locked.
+     - ``make reset-probe`` (run W1)
+   * - DR27
+     - A bench patch for the grade in revision B's patch list would change
+       revision B's bench, release run and faults, and a full copy of RTL,
+       bench and model for the grade would change the synthesis stamp and
+       rebuild the grade.
+     - medium
+     - The grade keeps revision B's bench and RTL, since no stimulus meets
+       the bound (DR30). Revision B's sources, patches and faults are as
+       released.
+     - ``make revb-check`` and ``make grade-check``, which compare both DEFs
+       with their release runs', in ``make signoff``
+   * - DR28
+     - The hand-off writes one constraints file per mode, resolved at SS,
+       while sign-off picks the reference register again at each corner, so
+       a check for each mode and corner fails at FF even in function mode.
+     - medium
+     - The hand-off files are held to sign-off's effective constraints at
+       SS, port by port. At FF the register that sign-off picks and the
+       difference of its clock arrival are reported (up to 3.3 ps, revision
+       B's ``clk_core``), and ``view_ports`` bounds the port arcs there.
+     - ``mode_references_func`` and ``mode_references_shift`` and the FF
+       report in ``make handoff`` and ``make handoff-1g``
+   * - DR29
+     - Once the shift constraints refer to sign-off's registers, both
+       reference registers sit behind clock gates. With the kit's libraries
+       those pins have no clock in shift and OpenSTA leaves the ports of
+       both clocks untimed without an error, while a check that reads the
+       shift copies passes.
+     - high
+     - The shift copies of the sequential libraries are handed off with the
+       views and named in the integration notes as an input of the shift
+       constraints. The hand-off reads each shift file with them at SS and
+       FF and fails on a reference pin without its clock or an untimed port.
+       Read with the kit's libraries, the grade's file leaves 1,623 of 1,646
+       ports untimed and fails.
+     - ``shift_constraints_ss`` and ``shift_constraints_ff`` in ``make
+       handoff`` and ``make handoff-1g``; ``make grade-check``, ``make
+       revb-check`` and ``make release-1.1-check`` for the unchanged layouts
+   * - DR30
+     - The probe requires its register write acknowledged at the register
+       port within 65 ``clk_core`` cycles of the reset. At 1.0 GHz the write
+       is made at the core inside the sweep, 53.7 ns after the reset with the
+       command still waiting, but the core side starts no access for 15
+       cycles after its reset and each access crosses ``clk_cfg`` twice, so
+       the acknowledge reaches the port at 70.5 ns. No stimulus within the
+       interface note brings it under 65 ns, and in a sweep of the period the
+       probe passes at 1.15 ns and fails at 1.13 ns and below.
+     - medium
+     - None in the design or the bench, whose bound is locked. The grade's
+       ``bench`` and ``gatesim`` items ``reset_core`` and its ``coverage`` and
+       ``mutants`` checks stay pending with that cause.
+     - ``make reset-probe`` (run W1); ``signoff/pending``
 
 Mutant survivor
 ---------------
