@@ -9,7 +9,9 @@ clean checkout, both configurations) and run T (``make signoff`` of the release)
 run that made it. Release 1.1 (run P, commit a2e0bf7) keeps release 1.0's outline, pins, power grid and port budgets.
 Its scan chains follow the clock tree, the header memories are clocked ahead of their registers, data cells sit at a
 higher Vt where slack allows, and spare gates are placed for metal-only changes (see Spare cells). The pin section of
-the DEF is the same as in release 1.0 (run H), and revision B changes no pin.
+the DEF is the same as in release 1.0 (run H), and revision B changes no pin. Release 1.4 changes no layout. It hands
+off copies of the sequential libraries for shift mode, and shift constraints that refer to sign-off's registers (see
+Shift mode and the sequential libraries).
 
 Pins
 ----
@@ -240,6 +242,9 @@ Modes and scan shift
   of hold slack at FF in shift mode.
 - Both modes hold ``scan_en`` constant, so neither times a change of ``scan_en``. The chip's own test timing must
   cover it.
+- Shift mode must be timed with the shift copies of the sequential libraries (see Shift mode and the sequential
+  libraries). With the kit's files, OpenSTA passes no rising clock edge through a clock gate held open by
+  ``scan_en``, and only 401 of the 12,145 scan inputs (413 on the grade) get a hold check.
 
 Power
 -----
@@ -401,7 +406,7 @@ The grade's trees are built to release 1.1's clock arrival at the port registers
 
 ``make grade-clock-arrival`` holds each within 10 ps at SS and 5 ps at FF in ``make signoff``. The register port, the
 modes, scan shift through 16 chains, the spare cells (74 groups, placed by the same plan) and the estimates below are
-as for the 850 MHz product. The bench's ``reset_core`` run fails at 1.0 GHz for a reason of its own timing
+as for the 850 MHz product. The bench's ``reset_core`` run fails at 1.0 GHz on its own bound of a register acknowledge
 (specification, 1.0 GHz grade), and the grade's sign-off lists it as pending.
 
 Estimates
@@ -450,12 +455,15 @@ variables choose the layout and its constraints:
    * - ``HANDOFF_SIGNOFF_PARASITICS``
      - ``build/signoff/ade_revb/parasitics``
      - sign-off's ``SS.spef`` and ``FF.spef`` of the same layout, which the check times the block with
+   * - ``HANDOFF_SIGNOFF_TIMING``
+     - ``build/signoff/ade_revb/timing``
+     - sign-off's timing folder of the same layout, whose effective constraints the mode files are held to
 
 For the 1.0 GHz grade::
 
     make handoff HANDOFF_DIR=build/handoff_1g HANDOFF_FINAL_DIR=build/ade_1g/final \
         HANDOFF_FUNC_SDC=constraints/ade_1g_func.sdc HANDOFF_SHIFT_SDC=constraints/ade_1g_shift.sdc \
-        HANDOFF_SIGNOFF_PARASITICS=build/signoff/ade_1g/parasitics
+        HANDOFF_SIGNOFF_PARASITICS=build/signoff/ade_1g/parasitics HANDOFF_SIGNOFF_TIMING=build/signoff/ade_1g/timing
     make abstract-compare HANDOFF_DIR=build/handoff_1g
 
 ``make abstract-compare`` holds the abstract ``ABSTRACT_CHECKED`` (default ``$(HANDOFF_DIR)/ade.lef``) to
@@ -491,6 +499,9 @@ ignores supply pins and obstructions. A grade must take revision B's place in th
    * - Constraints
      - ``ade_func.sdc``, ``ade_shift.sdc``
      - Function and shift mode, resolved against the routed clock tree
+   * - Shift-mode libraries
+     - ``shift_lib/asap7sc7p5t_SEQ_{RVT,LVT,SLVT}_{SS,FF}_nldm_220123.lib``
+     - The kit's sequential libraries with the clock gates' shift condition removed, an input of ``ade_shift.sdc``
    * - Technology set-up
      - ``platform/setup_m7.tcl``, with ``platform/check_m7.tcl``
      - Derives the reduced platform from the chip's own installation of the kit (see below)
@@ -520,7 +531,8 @@ The SPEF files are extracted by OpenROAD from the DEF with the platform's rules 
 ``setRC.tcl``, which is how sign-off extracts. For both layouts the file equals sign-off's own ``SS.spef`` but for its
 date line. ASAP7's rules hold a single RC model, so the two files carry the same values. They serve flat timing of the
 block inside the chip, read with ``read_spef -path`` for the instance. The SDC files are the committed constraints of each
-mode, read by OpenROAD against the routed tree on the SS parasitics and written out in full. Their port delays refer
+mode, read by OpenROAD against the routed tree on the SS parasitics, with the shift-mode libraries, and written out
+in full. Their port delays refer
 to the register clock pin nearest the mean clock arrival (``-reference_pin``), so they apply to flat timing with
 ``ade.v`` and need no helper script. With the timing views, the chip's own constraints apply.
 
@@ -657,6 +669,150 @@ The old view of run T fails the check, with ``dsp0_valid`` at 477.2 ps against 4
 with the gates' shared inputs switching together (63 figures at SS and 38 at FF, all on the message inputs). The
 largest difference left is on outputs, where 1% allows 2 to 5 ps.
 
+Shift mode and the sequential libraries
+--------------------------------------
+
+The kit's clock gates (``ICGx1`` to ``ICGx8DC`` in each Vt) give their ``CLK`` to ``GCLK`` fall arc the condition
+``when : "(ENA) + (!ENA * SE)"``. In shift, ``scan_en`` holds ``SE`` at 1, and OpenSTA then passes no rising clock
+edge through the gate, so no flop behind a gate is clocked. Sign-off times from copies of the nine sequential
+libraries in which that one line is blank, ten lines a library. ``make shift-libs`` derives the same copies from the
+kit's files into ``build/platform/asap7_m7_shift/lib``, beside the flow's platform, which stays as it is. They are equal
+byte for byte to sign-off's copies. The SS and FF copies are handed off in ``shift_lib/`` as an input of
+``ade_shift.sdc``.
+
+The chip's timing of the block in shift must read these copies in place of the kit's
+``asap7sc7p5t_SEQ_*_nldm_220123.lib`` files, or drop the same condition in its own. Lifting the case analysis
+instead times shift with ``scan_en`` free, which mixes in the function paths. In function mode the copies change
+nothing, since ``scan_en`` is 0 there and the condition reduces to ``ENA``. A session is right when every scan input
+has a hold check:
+
+.. list-table:: Scan inputs with a hold check in shift, of 12,145 (runs W2, and sign-off's timing tables)
+   :header-rows: 1
+
+   * - Layout
+     - Own session, shift copies, SS / FF
+     - Own session, kit's files, SS / FF
+     - Sign-off, SS / FF
+   * - Release 1.1
+     - 12,145 / 12,145
+     - 401 / 401
+     - 12,145 / 12,145 (run V2)
+   * - Revision B
+     - 12,145 / 12,145
+     - 401 / 401
+     - 12,145 / 12,145 (run W0)
+   * - 1.0 GHz grade
+     - 12,145 / 12,145
+     - 413 / 413
+     - 12,145 / 12,145 (run V5)
+
+The own sessions are the check ``make scan-hold`` (in every own-check list), on sign-off's parasitics of each layout.
+Sign-off's figure counts the scan inputs with a hold row in its ``timing/shift/CORNER/sta.tsv``, one row for each
+endpoint.
+
+With the shift copies, the hand-off's constraints of both modes refer every port delay to the same clock and
+register as sign-off's effective constraints at SS (runs W3):
+
+.. list-table:: Reference registers of the constraints at SS, both modes
+   :header-rows: 1
+
+   * - Layout
+     - ``clk_core``
+     - ``clk_cfg``
+   * - Revision B
+     - ``g_bank[3].u_bank.u_assembler.g_buffer[1].gen_stored[4]``
+     - ``u_reg_port.request_wdata[0]``
+   * - 1.0 GHz grade
+     - ``g_bank[1].u_bank.u_assembler.g_buffer[0].g_slot[0].stored[17]``
+     - ``u_reg_port.request_wdata[1]``
+
+Both are behind clock gates. Resolved with the kit's files, the shift constraints referred to registers outside
+them, ``u_allocator.reserve_cores[6]`` and ``u_sync_cfg_reset.second_stage`` for revision B and
+``g_bank[2].u_bank.u_assembler.busy[1]`` and ``u_reg_port.cfg_ack`` for the grade. The function constraints are the
+same with either set of files.
+
+At FF sign-off picks the register nearest the mean arrival again. The hand-off keeps the SS register, so at FF its
+port budgets count from a clock edge that differs from sign-off's by the arrival difference below (the same in both
+modes, report ``work/reference_budget_ff_MODE.txt`` of ``make handoff``). The port arcs of the views are held to the
+flat block at FF by ``view_ports``, so no file per corner is handed off.
+
+.. list-table:: Sign-off's reference at FF, runs W3
+   :header-rows: 1
+
+   * - Layout
+     - Clock
+     - Sign-off's register at FF
+     - Hand-off register minus sign-off's, FF arrival
+   * - Revision B
+     - ``clk_core``
+     - ``g_bank[0].u_bank.u_assembler.g_buffer[0].handler_stored[2]``
+     - 156.6 - 159.9 = -3.3 ps
+   * - Revision B
+     - ``clk_cfg``
+     - ``u_reg_port.cfg_rdata[31]``
+     - 47.5 - 48.0 = -0.5 ps
+   * - 1.0 GHz grade
+     - ``clk_core``
+     - ``g_bank[1].u_bank.u_operand_store.g_entry[1].stored[26]``
+     - 161.4 - 160.2 = +1.2 ps
+   * - 1.0 GHz grade
+     - ``clk_cfg``
+     - ``u_reg_port.request_wdata[25]``
+     - 50.5 - 52.0 = -1.6 ps
+
+A negative difference means that the chip's FF timing with the hand-off file expects inputs and requires outputs
+that much earlier than sign-off does.
+
+A shift file whose reference registers sit behind clock gates has no clock on them with the kit's files, and OpenSTA
+then leaves the ports of both clocks untimed without an error. Read with the kit's SS files (runs W3):
+
+.. list-table:: What the kit's files lose in shift at SS
+   :header-rows: 1
+
+   * - File
+     - Reference pins without their clock
+     - Untimed ports of 1,646
+     - Untimed scan inputs, scan outputs
+     - Unconstrained endpoints
+   * - Revision B, hand-off file
+     - 2 of 2
+     - 1,622 (232 inputs, 1,390 outputs)
+     - 16 of 16, 14 of 16
+     - 13,476
+   * - Grade, hand-off file
+     - 2 of 2
+     - 1,623 (232 inputs, 1,391 outputs)
+     - 16 of 16, 15 of 16
+     - 13,476
+   * - Either, with the shift copies, SS and FF
+     - 0
+     - 0
+     - 0, 0
+     - 0
+
+The 1,646 ports are all but the two clocks. ``scan_en`` is held constant and not counted.
+
+Two checks in ``make handoff`` cover this. ``mode_references_func`` and ``mode_references_shift``
+(``checks/mode_references.py``) compare every port delay of the hand-off file (``-min`` and ``-max``, rise and fall)
+with sign-off's ``timing/MODE/SS/effective.sdc`` and fail on any other clock or reference pin, on a port with a delay
+in one file only, and on a missing, empty or unreadable file. Delay values are not compared. ``shift_constraints_ss``
+and ``shift_constraints_ff`` (``checks/shift_constraints.tcl``) read ``ade.v``, the parasitics and ``ade_shift.sdc``
+with the handed-off copies and fail on a reference pin that its clock's rising edge does not reach, a port without a
+delay, an output that ``check_setup -unconstrained_endpoints`` lists, or an input from which no constrained path starts.
+Each was seen to fail once:
+
+::
+
+    FAIL mode_references_shift: 1644 of 1646 ports differ from sign-off at SS in clock or reference pin; cfg_ack
+      set_output_delay -max: hand-off clk_cfg u_reg_port.cfg_ack$_SDFFE_PP0P_/CLK, sign-off clk_cfg
+      u_reg_port.request_wdata[1]$_DFF_P_/CLK; ...
+    FAIL shift_constraints_ss: 2 reference pins without their clock's rising edge (...), 1644 ports on them;
+      1623 of 1646 ports untimed (232 inputs with 16 of 16 scan inputs, 1391 outputs with 15 scan outputs);
+      13476 unconstrained endpoints in all, held constant: scan_en
+
+The first is release 1.3's shift file of the grade, resolved with the kit's files. The second is the new one read
+with the kit's SS files.
+
 Technology set-up
 -----------------
 
@@ -744,11 +900,7 @@ a fast view written from the slow corner failed ``corners``, and a missing fast 
 
 Not checked here:
 
-- the GDS against the abstract, and the parasitics and constraints files beyond their being written. In function
-  mode the constraints of revision B refer to the registers that sign-off picks at SS (``gen_stored[4]`` of bank 3's
-  assembler for ``clk_core``, ``u_reg_port.request_wdata[0]`` for ``clk_cfg``), since OpenROAD resolves them. The
-  router's session had picked ``g_bank[2].u_bank.u_match.match_payload[19]``. In shift mode they refer to
-  ``u_allocator.reserve_cores[6]`` and ``u_sync_cfg_reset.second_stage``, while sign-off's shift timing keeps the
-  function mode's registers (runs U). We did not look into why.
+- the GDS against the abstract, and the parasitics beyond their being written. The constraints files are held to
+  sign-off's clocks and reference registers at SS, but their delay values are not compared with sign-off's.
 - whether the chip's router reaches the pins through the block's obstructions, since there is no chip-level run yet
 - whether the port arcs contain the clock uncertainty

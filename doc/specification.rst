@@ -531,13 +531,17 @@ constraints are ``constraints/ade_1g_func.sdc`` and
 ``clk_core`` at 1.0 ns, so the bench and sign-off's power check run at the
 grade's period.
 
-A register access takes about 35 ns at 200 MHz whatever the core clock. At
-1.0 GHz the header sweep can therefore end before two register accesses that
-start at the release of ``rst_core_n`` are acknowledged (70.5 ns against
-65 ns in the bench's ``reset_core`` run), so a backdoor command written then
-no longer waits for the sweep. The engine's behaviour is the same at both
-grades. The bench's run fails its own timing condition at 1.0 GHz, and the
-grade's configuration lists that as a pending item.
+The core side of the register port starts no access for 15 cycles after
+its reset, and each access then crosses ``clk_cfg`` twice, about 35 ns at
+200 MHz. At 1.0 GHz a backdoor command written after the release of
+``rst_core_n`` and a backdoor register written after it are both made at the
+core inside the header sweep (the register 53.7 ns after the release, with the
+command still waiting), but the register's acknowledge reaches the port only
+at 70.5 ns. The bench's ``reset_core`` run requires that acknowledge within
+the sweep (65 ns at 1.0 GHz), which no stimulus within the interface note
+meets, so its run fails its own timing condition at 1.0 GHz and the grade's
+configuration lists that as a pending item. The engine's behaviour is the same
+at both grades.
 
 The chip balances its clock tree to release 1.1's mean arrival at the port
 registers, so the grade's trees are built to it: ``clk_cfg`` gets a flat tree
@@ -602,10 +606,14 @@ over all flops to 60 ps and the insertion delay to 400 ps. The slew at the
 clock pins of flops, clock gates and macros is bounded to 60 ps, the target
 the tree is built to. A missing SPEF, library list or constraints file fails
 the check, and so does a clock net that the SPEF leaves without parasitics.
-In shift the scan enable holds the clock gates open, and OpenSTA then drops
-the rising edge through the ASAP7 gates. The check therefore lifts the
-mode's constants once a gate is held open, so the tree is timed as it runs in
-shift.
+In shift the scan enable holds the clock gates open. The kit's gates give
+their ``CLK`` to ``GCLK`` fall arc the condition ``(ENA) + (!ENA * SE)``, and
+OpenSTA then passes no rising edge through a gate under that constant. Shift
+sessions therefore read copies of the kit's sequential libraries without that
+condition (``make shift-libs``), as sign-off does, and keep the mode's
+constants. A flop that gets no rising clock edge fails the check. The own
+check ``make scan-hold`` requires a hold check in shift on every scan input at
+SS and FF.
 
 Verification
 ------------

@@ -249,15 +249,74 @@ Bench at 1.0 GHz
 ----------------
 
 The locked bench's ``reset_core`` run fails at 1.0 GHz on the unchanged RTL.
-After a four-cycle core reset it writes two backdoor registers over the
-register port and requires both acknowledged before the header sweep ends,
-65 ``clk_core`` cycles after the reset. At 200 MHz the two accesses take
-70.5 ns, so the run fits only below 922 MHz. Every other check of that run
-passes. The grade's configuration lists the run as pending in ``bench`` and
-``gatesim``, and ``coverage`` and ``mutants``, which need every run to pass,
-measure nothing for the grade. The RTL and bench are revision B's, whose
-configuration passes all of them at 850 MHz. The fault that removes the credit
-reset is caught by the other runs that it fails.
+Its probe of backdoor writes while a command waits writes the backdoor command
+after a four-cycle core reset and then one backdoor register, and requires the
+register's acknowledge at the register port within 65 ``clk_core`` cycles of
+the release. Every other check of that run passes. The grade's configuration
+lists the run as pending in ``bench`` and ``gatesim``, and ``coverage`` and
+``mutants``, which need every run to pass, measure nothing for the grade. The
+RTL and bench are revision B's, whose configuration passes all of them at
+850 MHz. The fault that removes the credit reset is caught by the other runs
+that it fails.
+
+Run W1 (``make reset-probe``, ``runs/reset_probe.txt``) runs that probe in the
+simulator on revision B's RTL with the time of each write at the core and of
+its acknowledge printed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bench
+     - Clock
+     - Written at the core, command waiting
+     - Acknowledged at the port
+     - Bound
+     - Result
+   * - released
+     - 850 MHz
+     - 58.4 to 59.6 ns
+     - 74.2 to 74.9 ns
+     - 76.4 ns
+     - pass
+   * - released
+     - 1.0 GHz
+     - 53.7 ns
+     - 70.5 ns
+     - 65.0 ns
+     - fail
+   * - command raised during the reset
+     - 850 MHz
+     - 59.6 to 60.8 ns
+     - 75.5 to 76.3 ns
+     - 76.4 ns
+     - pass
+   * - command raised during the reset
+     - 1.0 GHz
+     - 55.7 ns
+     - 72.5 ns
+     - 65.0 ns
+     - fail
+
+So the probe reaches its scenario at 1.0 GHz: the write is made while the
+command waits for the sweep. What fails is the bound on its acknowledge. The
+core side of the register port starts no access for 15 cycles after its reset,
+so the command is acknowledged some 36 ns after the release however early it
+is raised, and the register write then takes another 35 ns over the two
+``clk_cfg`` crossings. The second stimulus holds the reset for 2 cycles plus
+five ``clk_cfg`` cycles and raises the command only once the internal reset
+holds, as the interface note allows. It is always made after the reset, but
+it comes out 2 ns later than the released one. We found no stimulus within the
+interface note that brings the acknowledge under 65 ns, and the bound is part
+of the locked bench, so the grade's pending rows stay. In a sweep of the
+period with the released bench the run passes at 1.15 ns and fails at 1.13 ns
+and below (the sweep in ``runs/reset_probe.txt``), which replaces the earlier
+estimate of 922 MHz.
+
+A fault of the probe's own, ``tests/cases/faults/backdoor_write_while_waiting.patch``,
+takes backdoor register writes only while a command waits for the sweep. The
+released bench fails on it at 850 MHz and at 1.0 GHz (registers 0x04 to 0x06
+read the written values), and passes with the probe taken out at both clocks.
+Other probes do not catch it.
 
 Not run
 -------
