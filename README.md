@@ -11,6 +11,16 @@ block is closed flat on ASAP7 with the metal stack cut to M7, at 850 MHz.
 <img src="runs/ade_layout.png" width="280" alt="Routed layout of ade, 850 MHz">
 <img src="runs/ade_1g_layout.png" width="280" alt="Routed layout of ade, 1.0 GHz grade">
 
+**Release 1.4** changes no layout. Shift mode is now timed in the project's
+own checks and hand-off as sign-off times it: copies of the kit's sequential
+libraries without the clock gates' shift condition (`make shift-libs`) give
+every one of the 12,145 scan inputs a hold check at SS and FF on all three
+layouts, the hand-off's constraints of both modes refer to sign-off's
+registers at SS, and `make handoff` checks both and hands the copies off. The
+grade's sign-off stays open on the locked bench's `reset_core` bound, whose
+cause is now measured (run W1, below). `make signoff` on a clean checkout of
+the release commit is run W4 (see What is closed and what is open).
+
 **Release 1.3 (1.0 GHz grade).** The grade is a new layout of revision B's
 function at a `clk_core` period of 1,000 ps that drops into the 850 MHz
 product's place: the same die, pins, pin order, M7 supply straps and bump grid,
@@ -22,19 +32,22 @@ are in `runs/speed_grade_1g.rst`; its configuration is `signoff/ade_1g.toml`.
 equal to their release runs' byte for byte, built the grade, and gave SIGNOFF
 PASS under the release bars for release 1.1 (30 checks) and revision B (31),
 with nothing pending, and SIGNOFF OPEN for the grade (27 checks passed, faults
-8 of 8 and the record among them; open as below). Every own check of the three
-layouts, the grade's clock arrival and the hand-off checks of revision B and
-the grade passed. The grade's figures below come from run V5 (whole sign-off
-with `--record`) and equal run V6's; the grade's DEF has the same checksum in
-both (3a7f5d95...1c49ee).
+8 of 8 and the record among them). The grade's figures below come from run V5
+(whole sign-off with `--record`) and equal run V6's; the grade's DEF has the
+same checksum in both (3a7f5d95...1c49ee), and `make grade-check` holds it.
 
-The grade's sign-off is not a pass: the locked bench's `reset_core` run fails
-at 1.0 GHz on the unchanged RTL, because two register accesses at 200 MHz
-(70.5 ns) no longer fit in the 65 ns header sweep that the run waits for. That
-run, and `coverage` and `mutants`, which need every run to pass, stand as
-pending rows in `signoff/pending`, so sign-off gives the grade SIGNOFF OPEN
-with everything else passed. The RTL and bench are revision B's, which pass all
-of them at 850 MHz.
+The grade's sign-off is not a pass. The locked bench's `reset_core` run
+requires a backdoor register write, made while a backdoor command waits for
+the header sweep, to be acknowledged at the register port within 65
+`clk_core` cycles of the core reset. At 1.0 GHz the write is made at the core
+inside the sweep (53.7 ns after the reset, the command waiting), but the
+register port acknowledges it at 70.5 ns, since the core side starts no access
+for 15 cycles after its reset and each access crosses the 200 MHz clock twice.
+No stimulus within the interface note meets the bound (a command raised
+during the reset gives 72.5 ns), so that run, and `coverage` and `mutants`,
+which need every run to pass, stand as pending rows in `signoff/pending`, and
+sign-off gives the grade SIGNOFF OPEN with everything else passed. The RTL and
+bench are revision B's, which pass all of them at 850 MHz.
 
 **Release 1.2 (revision B)** adds the holding register bits 19:16 of `STATUS`
 and the `REVISION` register at 0x3F (interface note, Registers) as a
@@ -112,6 +125,7 @@ into `build/handoff/` and checks them against it. The integration notes
 | Netlist | `ade.v` |
 | Parasitics for each corner | `ade_ss.spef`, `ade_ff.spef` |
 | Constraints for the function and shift modes | `ade_func.sdc`, `ade_shift.sdc` |
+| Sequential libraries for shift mode, at SS and FF (an input of `ade_shift.sdc`) | `shift_lib/` |
 | Technology set-up (M8, M9, V7 and V8 removed from the kit) | `platform/setup_m7.tcl` |
 
 ## What is closed and what is open
@@ -129,17 +143,22 @@ into `build/handoff/` and checks them against it. The integration notes
 | Grade layout | `make grade-final`: synthesis to 1.0 ns, the released floorplan, the grade's grid and trees; `make grade-bumps-check` holds the bump file to its DEF |
 | Grade sign-off | run V5: every check passes but the pending `bench` and `gatesim` item `reset_core` and the `coverage` and `mutants` checks that need it (SIGNOFF OPEN); faults 8 of 8 (run V5b) |
 | Project faults | 8 in `signoff/ade.toml`, the same 8 and an M6 jog in `signoff/ade_revb.toml`, and the same 8 in `signoff/ade_1g.toml`, each planted in what its configuration reads and caught |
-| Own checks | scan shift through 16 chains, four-state reset (RTL, synthesis, final), SLVT share, GDS layers, clock tree at SS and FF in both modes with the slew at register clock pins, spare cells on all three layouts, the layer comparison of revision B, and the grade's clock arrival against release 1.1's |
+| Own checks | scan shift through 16 chains, four-state reset (RTL, synthesis, final), SLVT share, GDS layers, clock tree at SS and FF in both modes with the slew at register clock pins, a hold check in shift on every scan input at SS and FF (12,145 of 12,145 on each layout, runs W2), spare cells on all three layouts, the layer comparison of revision B, and the grade's clock arrival against release 1.1's |
+| Shift mode in the project's own timing | the clock tree check, the scan hold check, the stage reports and the hand-off read the shift copies of the sequential libraries (`make shift-libs`, equal to sign-off's copies) and keep the mode's constants |
+| Reset probe at 1.0 GHz | `make reset-probe` (run W1): the probe's write is made inside the sweep at both clocks and its acknowledge misses the bound at 1.0 GHz with either stimulus; a fault of its own is caught at both clocks and passes with the probe taken out |
 | RTL freeze and outline | frozen at commit 32fbceb; die 127.98 x 165.78 um, set in `flow/config.mk` and held by the locked limits |
 | Testbench lock | the released testbench, reference model, memory and clock-gate models, revision B's bench patch and the grade's limits are locked; the project's copies equal them and sign-off's lock check passes for all three configurations |
-| Hand-off views | built by `make handoff` from revision B's layout and by `make handoff-1g` from the grade's, each checked against its layout; every port arc of both timing views within 1% or 0.5 ps of sign-off's timing (runs U); the grade's abstract equals revision B's in outline and signal pins |
+| Hand-off views | built by `make handoff` from revision B's layout and by `make handoff-1g` from the grade's, each checked against its layout; every port arc of both timing views within 1% or 0.5 ps of sign-off's timing (runs U, W3); the constraints of both modes refer to the clocks and registers of sign-off's effective constraints at SS, and the shift constraints read with the handed-off libraries time all 1,646 ports (runs W3); the grade's abstract equals revision B's in outline and signal pins |
 
 Open or estimated:
 
-- The grade's sign-off is open on the locked bench's `reset_core` run, which
-  needs two register accesses within the header sweep and fits only below
-  922 MHz (`signoff/pending`). `coverage` and `mutants` are therefore not
-  measured on the grade; they are revision B's on the same RTL and bench.
+- The grade's sign-off is open on the locked bench's `reset_core` run, whose
+  bound on a register acknowledge no stimulus within the interface note meets
+  at 1.0 GHz; in a sweep of the period the released bench passes that run at
+  1.15 ns and fails it at 1.13 ns and below (run W1, `signoff/pending`).
+  `coverage` and `mutants` are therefore not measured on the grade; they are
+  revision B's on the same RTL and bench. No bench patch for the grade was
+  made, so none waits to be locked.
 - The grade's clock root buffers were chosen from four tree trials in the
   flow's extraction; the arrival they give depends on the placement, so a
   change ahead of the tree needs the trials again (`make grade-clock-arrival`
@@ -147,11 +166,15 @@ Open or estimated:
 - Clock gates' clock pins reach 85 ps of slew at SS in release 1.1 (the own
   clock tree check reports them; sign-off bounds 60 ps at the typical corner
   at register pins, and Liberty's limits at every pin).
-- In shift mode, with `scan_en` high, the installed OpenSTA drops the rising
-  clock arc of the ASAP7 clock gates held open, so most `clk_core` flops get no
-  rising clock there. The own clock tree check lifts the input constants in
-  that case and says so in a note. Whether other shift-mode timing of the
-  flow's own scripts loses checks on those flops was not examined.
+- In shift mode, with `scan_en` high, the kit's clock gates pass no rising
+  clock edge in OpenSTA, because their `CLK` to `GCLK` fall arc carries the
+  condition `(ENA) + (!ENA * SE)`. The project's own shift timing reads copies
+  of the sequential libraries without it, as sign-off does, and every one of
+  the 12,145 scan inputs then has a hold check at SS and FF on all three
+  layouts, against 401 (413 on the grade) with the kit's files (runs W2). A
+  chip that times the block's shift mode with the kit's files loses almost
+  every scan link and, with the hand-off's shift constraints, 1,622 of 1,646
+  ports (integration notes, Shift mode and the sequential libraries).
 - Sign-off's drc checks 45 of the die's 221 windows in a run, so no single run
   judges the whole die. Each of the 49 grid windows that hold revision B's
   patch was drawn by a clean drc run (`runs/revb_drc_windows.txt`): seeds 1 to
@@ -171,11 +194,12 @@ Open or estimated:
   capture them was not tried.
 - The setup slack is 6.8 ps over the target in both releases. The scan links
   are 2.3 times as long as in release 1.0 (36,131 against 15,535 um).
-- The hand-off constraints of shift mode refer their port delays to other
-  registers than sign-off's shift timing does (integration notes, Check of the
-  views). Those of function mode refer to sign-off's. The 7 ps of extra clock
-  to output in run T's views came from the via resistance that a database read
-  from the DEF lacks, and is gone (runs U).
+- The hand-off constraints refer to sign-off's registers at SS only. At FF
+  sign-off picks another register, whose clock arrives up to 3.3 ps off the SS
+  register's (revision B's `clk_core`); `view_ports` bounds the port arcs
+  there, and the delay values of the constraints are not compared with
+  sign-off's. The 7 ps of extra clock to output in run T's views came from the
+  via resistance that a database read from the DEF lacks, and is gone (runs U).
 - The flow's own extraction reads hold up to 2.9 ps better than sign-off's. The
   post-route repair aims 4 ps over the flow's margin to cover it.
 
@@ -188,12 +212,15 @@ step. `build/` is the build folder.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command of CI: sign-off's lock, design, bench, coverage and mutants checks of release 1.1, lock, design and bench of revision B's patched copy, lock and design of the grade and its early sign-off run on its synthesized netlist, the flow through placement with its checks, equivalence of the placed netlist with the RTL, the early sign-off run on the placed design, and the four-state reset checks |
+| `make ci` | The test command of CI: sign-off's lock, design, bench, coverage and mutants checks of release 1.1, lock, design and bench of revision B's patched copy, lock and design of the grade and its early sign-off run on its synthesized netlist, the flow through placement with its checks, equivalence of the placed netlist with the RTL, the early sign-off run on the placed design, the four-state reset checks and the reset probe |
 | `make final` | Release 1.1: synthesis to the routed GDS, DEF and netlist in `build/final` |
 | `make revb-eco` | Revision B: the patched copy, its synthesis, and the metal-only change of `build/final` into `build/revb/final` |
 | `make grade-final` | The 1.0 GHz grade: synthesis of revision B's copy to 1.0 ns through the routed GDS in `build/ade_1g/final` (`make grade-TARGET` runs any flow target for the grade) |
-| `make signoff` | All three layouts, the whole sign-off run of each configuration (release 1.1 and revision B under the release bars, the grade without them while its pending rows stand), the own checks of each, the grade's clock arrival, the workload power by group and the hand-off views of revision B and of the grade |
+| `make signoff` | All three layouts and the comparison of each DEF with its release run's, the whole sign-off run of each configuration (release 1.1 and revision B under the release bars, the grade without them while its pending rows stand), the reset probe, the own checks of each, the grade's clock arrival, the workload power by group and the hand-off views of revision B and of the grade with their checks |
 | `make signoff-record` | A whole sign-off run of each configuration that writes its figures to `runs/signoff.csv` |
+| `make shift-libs`, `make scan-hold` | The shift copies of the kit's sequential libraries beside the platform, and the own check of a hold check on every scan input in shift |
+| `make reset-probe` | The `reset_core` probe of backdoor writes in the simulator at 850 MHz and 1.0 GHz, with its stimulus variants, its fault and a sweep of the period |
+| `make release-1.1-check`, `make revb-check`, `make grade-check` | Each layout's DEF against its release run's |
 | `make revb-drc-seeds`, `make revb-drc-windows` | Sign-off's drc on revision B with other seeds, and the windows of the patch that each clean run drew |
 | `make reports`, `make port-timing`, `make power-groups` | Timing and cell figures of each routed stage, hold buffers by kind, scan links by clock path, port slack from sign-off's parasitics, and workload power by group |
 | `make model` | The Murphi models of the frame protocol and the bank pipeline (not in CI) |
