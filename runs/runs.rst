@@ -341,6 +341,46 @@ Area is the die area. Each run has its record beside this file.
      - 0
      - 21,217
      - ``make_signoff_release.txt``
+   * - W0
+     - 3
+     - revision B, sign-off's parasitics, slack and sdc (``-j 4``)
+     - +156.8 (sign-off)
+     - 0
+     - +7.9 (sign-off)
+     - 0
+     - 0
+     - 21,217
+     - integration notes (Shift mode and the sequential libraries)
+   * - W1
+     - 3
+     - ``make reset-probe``, revision B's RTL in the simulator
+     - not read
+     - not read
+     - not read
+     - not run
+     - not run
+     - not run
+     - ``reset_probe.txt``, ``speed_grade_1g.rst``
+   * - W2
+     - 3
+     - own checks ``clock-tree`` and ``scan-hold`` of all three layouts
+     - not read
+     - not read
+     - not read
+     - not run
+     - not run
+     - 21,217
+     - integration notes (Shift mode and the sequential libraries)
+   * - W3
+     - 3
+     - ``make handoff`` and ``make handoff-1g`` with the shift-mode checks
+     - not read
+     - not read
+     - not read
+     - not run
+     - not run
+     - 21,217
+     - integration notes (Shift mode and the sequential libraries)
 
 Run E is the layout of commit c1c7119: the same flow as run D with the pad
 via on M7 and the header memories 72 nm from the operand memories. It failed
@@ -426,3 +466,20 @@ sign-off's faults check alone was run again (run V5b, 8 of 8). Run V6 is
 PASS for release 1.1 and revision B under the release bars, SIGNOFF OPEN for
 the grade with only its pending rows failing, and every own and hand-off
 check passing (134 min).
+
+Runs W0 to W4 belong to release 1.4, which changes no layout. Run W0 is
+sign-off's parasitics, slack and sdc groups on revision B's layout, for its
+effective constraints and its timing table in shift. Run W1 is ``make
+reset-probe`` at commit b974b0e: the ``reset_core`` probe of backdoor writes at
+850 MHz and 1.0 GHz with the released stimulus and with the command raised
+during the reset, the probe's own fault with and without the probe, and a
+sweep of the period. Runs W2 are the own checks ``clock-tree`` and
+``scan-hold`` of the three layouts with the shift copies of the sequential
+libraries (commits 55f327e and 005c4df), each also once with the kit's files,
+which failed (401 of 12,145 scan inputs with a hold check, 413 on the grade).
+Release 1.1's ran on the parasitics of run V2, since the cached output of its
+whole run had judged an earlier DEF. Runs W3 are ``make handoff`` and ``make
+handoff-1g`` with the constraints resolved with those copies and the new
+checks (commits 9532b45 to 3e45086, 16 min each): both passed, and the checks
+failed once on release 1.3's shift constraints of the grade and on the new
+ones read with the kit's files.
