@@ -381,6 +381,16 @@ Area is the die area. Each run has its record beside this file.
      - not run
      - 21,217
      - integration notes (Shift mode and the sequential libraries)
+   * - W4
+     - 3
+     - release 1.4, ``make signoff`` of all three configurations
+     - +156.8, +156.8 and +26.0 (sign-off)
+     - 0
+     - +7.6, +7.9 and +8.5 (sign-off)
+     - 0
+     - 0
+     - 21,217
+     - ``make_signoff_release.txt``
 
 Run E is the layout of commit c1c7119: the same flow as run D with the pad
 via on M7 and the header memories 72 nm from the operand memories. It failed
@@ -483,3 +493,11 @@ handoff-1g`` with the constraints resolved with those copies and the new
 checks (commits 9532b45 to 3e45086, 16 min each): both passed, and the checks
 failed once on release 1.3's shift constraints of the grade and on the new
 ones read with the kit's files.
+
+Run W4 is ``make signoff`` on a clean checkout of commit c8dcea8, release 1.4
+(194 min 31 s). It rebuilt the three DEFs equal to their release runs', gave
+SIGNOFF PASS for release 1.1 and revision B under the release bars and SIGNOFF
+OPEN for the grade with only its pending rows open, and every other check of
+the run passed: the reset probe, the own checks of all three layouts with
+``scan-hold``, the grade's clock arrival, the power groups, and both hand-offs
+with ``mode_references`` and ``shift_constraints``.

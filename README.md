@@ -19,7 +19,15 @@ layouts, the hand-off's constraints of both modes refer to sign-off's
 registers at SS, and `make handoff` checks both and hands the copies off. The
 grade's sign-off stays open on the locked bench's `reset_core` bound, whose
 cause is now measured (run W1, below). `make signoff` on a clean checkout of
-the release commit is run W4 (see What is closed and what is open).
+commit c8dcea8 (run W4, 195 min, `runs/make_signoff_release.txt`) rebuilt
+all three DEFs equal to their release runs' byte for byte (485af0d5...f379247,
+28f81769...92f6be, 3a7f5d95...1c49ee), gave SIGNOFF PASS under the release
+bars for release 1.1 (30 checks) and revision B (31), with nothing pending,
+and SIGNOFF OPEN for the grade (27 checks passed, faults 8 of 8 and the record
+among them, open only its pending rows). The reset probe, every own check of
+the three layouts, the grade's clock arrival, the power groups and both
+hand-offs with their new checks passed. Later commits than c8dcea8 change
+documents and run records only.
 
 **Release 1.3 (1.0 GHz grade).** The grade is a new layout of revision B's
 function at a `clk_core` period of 1,000 ps that drops into the 850 MHz
@@ -33,7 +41,7 @@ equal to their release runs' byte for byte, built the grade, and gave SIGNOFF
 PASS under the release bars for release 1.1 (30 checks) and revision B (31),
 with nothing pending, and SIGNOFF OPEN for the grade (27 checks passed, faults
 8 of 8 and the record among them). The grade's figures below come from run V5
-(whole sign-off with `--record`) and equal run V6's; the grade's DEF has the
+(whole sign-off with `--record`) and equal runs V6's and W4's; the grade's DEF has the
 same checksum in both (3a7f5d95...1c49ee), and `make grade-check` holds it.
 
 The grade's sign-off is not a pass. The locked bench's `reset_core` run
@@ -81,8 +89,8 @@ holds its ports, pins, pin order and outline to release 1.1's final DEF.
 ## Targets and results
 
 Figures come from runs S and T (release 1.1 and revision B) and runs V5 and V6
-(the grade) in `runs/runs.rst`, as the last column says. Later commits than
-5dec1c3 change documents and run records only.
+(the grade) in `runs/runs.rst`, as the last column says. Release 1.4 changes
+no layout, and run W4 (commit c8dcea8) gave the same sign-off figures.
 
 | Target | Limit | Release 1.1 (850 MHz) | Revision B (850 MHz) | Grade (1.0 GHz) | Run |
 |---|---|---|---|---|---|
@@ -139,9 +147,9 @@ into `build/handoff/` and checks them against it. The integration notes
 | Flow to routed GDS on M2 to M7 | no overflow, no router violations, timing met at both corners in both modes |
 | Release 1.1 layout | `make final` builds it again equal to the release run's DEF (`make release-1.1-check`) |
 | Revision B layout | `make revb-eco`: 28 spare gates, 56 nets routed on M2 to M5, M6, M7, V5 and V6 unchanged, no cell added, removed, moved or resized |
-| Whole sign-off, release bars | SIGNOFF PASS for release 1.1 and revision B (run T), with no pending row |
+| Whole sign-off, release bars | SIGNOFF PASS for release 1.1 and revision B (runs T, V6 and W4), with no pending row |
 | Grade layout | `make grade-final`: synthesis to 1.0 ns, the released floorplan, the grade's grid and trees; `make grade-bumps-check` holds the bump file to its DEF |
-| Grade sign-off | run V5: every check passes but the pending `bench` and `gatesim` item `reset_core` and the `coverage` and `mutants` checks that need it (SIGNOFF OPEN); faults 8 of 8 (run V5b) |
+| Grade sign-off | runs V5 and W4: every check passes but the pending `bench` and `gatesim` item `reset_core` and the `coverage` and `mutants` checks that need it (SIGNOFF OPEN); faults 8 of 8 (runs V5b and W4) |
 | Project faults | 8 in `signoff/ade.toml`, the same 8 and an M6 jog in `signoff/ade_revb.toml`, and the same 8 in `signoff/ade_1g.toml`, each planted in what its configuration reads and caught |
 | Own checks | scan shift through 16 chains, four-state reset (RTL, synthesis, final), SLVT share, GDS layers, clock tree at SS and FF in both modes with the slew at register clock pins, a hold check in shift on every scan input at SS and FF (12,145 of 12,145 on each layout, runs W2), spare cells on all three layouts, the layer comparison of revision B, and the grade's clock arrival against release 1.1's |
 | Shift mode in the project's own timing | the clock tree check, the scan hold check, the stage reports and the hand-off read the shift copies of the sequential libraries (`make shift-libs`, equal to sign-off's copies) and keep the mode's constants |
