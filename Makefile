@@ -239,6 +239,7 @@ $(EQUIVALENCE_DIR)/equivalence.json: $(EQUIVALENCE_DIR)/reference/ade_reference.
 include checks/checks.mk
 include flow/revb.mk
 include flow/grade.mk
+include flow/wide.mk
 include flow/handoff.mk
 
 # SIGN-OFF
@@ -271,10 +272,11 @@ signoff-run: final $(FLOW_DIR)/ade_placed.def
 signoff-run-revb: final $(FLOW_DIR)/ade_placed.def $(REVB_INPUTS)
 	signoff run $(REVB_SIGNOFF_CONFIG) --release -j $(SIGNOFF_CORES) --out $(SIGNOFF_DIR)/ade_revb
 
-signoff-record: final $(FLOW_DIR)/ade_placed.def $(REVB_INPUTS) grade-final grade-placed-def
+signoff-record: final $(FLOW_DIR)/ade_placed.def $(REVB_INPUTS) grade-final grade-placed-def $(WIDE_INPUTS)
 	signoff run $(SIGNOFF_CONFIG) --record -j $(SIGNOFF_CORES) --out $(SIGNOFF_DIR)/record
 	signoff run $(REVB_SIGNOFF_CONFIG) --record -j $(SIGNOFF_CORES) --out $(SIGNOFF_DIR)/record_revb
 	signoff run $(GRADE_SIGNOFF_CONFIG) --record -j $(SIGNOFF_CORES) --out $(SIGNOFF_DIR)/record_1g
+	signoff run $(WIDE_SIGNOFF_CONFIG) --record -j $(SIGNOFF_CORES) --out $(SIGNOFF_DIR)/record_wide
 
 # DRC WINDOWS OF THE PATCH
 # Sign-off's drc draws a fifth of the die's windows, so a run of revision B sees
@@ -310,33 +312,49 @@ own-checks-revb:
 		SIGNOFF_PARASITICS=$(SIGNOFF_DIR)/ade_revb/parasitics SPARE_PATCH=eco/revb_patch.tsv \
 		RTL="$(REVB_RTL)" SYNTH_DIR=$(REVB_SYNTH_DIR) OWN_CHECKS="$(OWN_CHECKS) gds-compare"
 
-# The three configurations are judged, one run at a time, even when one fails.
-signoff: final $(FLOW_DIR)/ade_placed.def $(REVB_INPUTS) grade-final grade-placed-def
+# The four configurations are judged even when one fails. A whole run of four
+# sign-offs in a row would take about four and a half hours, so they run two at a
+# time, each on half the cores, and each one's output is printed when both have ended.
+SIGNOFF_PAIR_CORES := 7
+
+define signoff_pair
+	$(MAKE) $(1) SIGNOFF_CORES=$(SIGNOFF_PAIR_CORES) > $(SIGNOFF_DIR)/$(1).out 2>&1 & first=$$!; \
+	$(MAKE) $(2) SIGNOFF_CORES=$(SIGNOFF_PAIR_CORES) > $(SIGNOFF_DIR)/$(2).out 2>&1 & second=$$!; \
+	wait $$first || failed=1; wait $$second || failed=1; \
+	cat $(SIGNOFF_DIR)/$(1).out $(SIGNOFF_DIR)/$(2).out
+endef
+
+signoff: final $(FLOW_DIR)/ade_placed.def $(REVB_INPUTS) grade-final grade-placed-def $(WIDE_INPUTS)
+	@mkdir -p $(SIGNOFF_DIR)
 	@failed=0; \
 	$(MAKE) release-1.1-check || failed=1; \
 	$(MAKE) revb-check || failed=1; \
 	$(MAKE) grade-check || failed=1; \
+	$(MAKE) wide-check || failed=1; \
 	$(MAKE) grade-bumps-check || failed=1; \
-	$(MAKE) signoff-run || failed=1; \
-	$(MAKE) signoff-run-revb || failed=1; \
-	$(MAKE) signoff-run-1g || failed=1; \
+	$(MAKE) wide-bumps-check || failed=1; \
+	$(call signoff_pair,signoff-run,signoff-run-revb); \
+	$(call signoff_pair,signoff-run-1g,signoff-run-wide); \
 	$(MAKE) reset-probe || failed=1; \
 	$(MAKE) own-checks SIGNOFF_PARASITICS=$(SIGNOFF_DIR)/ade/parasitics || failed=1; \
 	$(MAKE) own-checks-revb || failed=1; \
 	$(MAKE) own-checks-1g || failed=1; \
+	$(MAKE) own-checks-wide || failed=1; \
 	$(MAKE) grade-clock-arrival || failed=1; \
 	$(MAKE) power-groups SIGNOFF_OUT=$(SIGNOFF_DIR)/ade || failed=1; \
 	$(MAKE) power-groups CHECKS_DIR=$(BUILD)/checks_revb SIGNOFF_OUT=$(SIGNOFF_DIR)/ade_revb \
 		CHECKED_DEF=$(REVB_FINAL_DIR)/ade.def CHECKED_SYNTH_NETLIST=$(REVB_SYNTH_DIR)/ade_synth.v || failed=1; \
 	$(MAKE) power-groups-1g || failed=1; \
+	$(MAKE) power-groups-wide || failed=1; \
 	$(MAKE) handoff || failed=1; \
 	$(MAKE) handoff-1g || failed=1; \
+	$(MAKE) handoff-wide || failed=1; \
 	exit $$failed
 
 # CI
 .PHONY: ci ci-flow
-ci: signoff-function signoff-function-revb signoff-function-1g ci-flow signoff-early signoff-early-1g \
-	four-state-rtl four-state-synth reset-probe
+ci: signoff-function signoff-function-revb signoff-function-1g signoff-function-wide ci-flow signoff-early \
+	signoff-early-1g wide-floorplan-targets signoff-early-wide four-state-rtl four-state-synth reset-probe
 
 ci-flow: place floorplan-targets equivalence timing $(FLOW_DIR)/ade_placed.png
 
@@ -353,4 +371,4 @@ first-paths: $(RESULTS)/3_place.odb flow/report_paths.tcl
 		PATHS_SDC=$(RESULTS)/1_2_yosys.sdc \
 		PATHS_SET_RC="$(call orfs_value,SET_RC_TCL)" \
 		$(LAYPNR) -exit -no_splash flow/report_paths.tcl,$(FLOW_DIR)/reports/first_paths.txt)
-	@grep -E '^(ends_under_zero|unit|worst|wns|tns)' $(FLOW_DIR)/reports/first_paths.txt
+	@grep -E '^(ends_under_zero|unit|worst|class|wns|tns)' $(FLOW_DIR)/reports/first_paths.txt
