@@ -22,6 +22,16 @@ while {[gets $config line] >= 0} {
     }
 }
 close $config
+# Release 1.1's outline, spine and pin sides, or derivative W's strip, macro row and
+# pin edges
+set targets release
+if {[dict exists $settings FLOORPLAN_TARGETS]} {
+    set targets [dict get $settings FLOORPLAN_TARGETS]
+}
+if {$targets ni {release wide}} {
+    puts "FAIL floorplan_targets: no targets named $targets"
+    exit 1
+}
 
 set failures 0
 proc check {name body} {
@@ -58,9 +68,39 @@ check utilization {
         [format "%.1f%% of the core at the floorplan (target 48%%)" $share]
 }
 
+if {$targets eq "release"} {
 check aspect {
     set ratio [expr {double([$core dy]) / [$core dx]}]
     list [expr {abs($ratio - 1.3) <= 0.01 ? "ok" : "miss"}] [format "core height over width %.3f (target 1.3)" $ratio]
+}
+} else {
+# W's strip: 214.110 by 99.090 um, 1.08 um margins, 359 rows of 3,925 sites
+check outline {
+    set wrong {}
+    set width [um [$die dx]]
+    set height [um [$die dy]]
+    if {abs($width - 214.110) > 0.0005 || abs($height - 99.090) > 0.0005} {
+        lappend wrong [format "die %.3f x %.3f um" $width $height]
+    }
+    foreach edge {xMin yMin} {
+        if {abs([um [expr {[$core $edge] - [$die $edge]}]] - 1.08) > 0.0005} {
+            lappend wrong "core margin at $edge is [um [expr {[$core $edge] - [$die $edge]}]] um"
+        }
+    }
+    foreach edge {xMax yMax} {
+        if {abs([um [expr {[$die $edge] - [$core $edge]}]] - 1.08) > 0.0005} {
+            lappend wrong "core margin at $edge is [um [expr {[$die $edge] - [$core $edge]}]] um"
+        }
+    }
+    set site [[lindex [$block getRows] 0] getSite]
+    set sites [expr {[$core dx] / [$site getWidth]}]
+    set rows [expr {[$core dy] / [$site getHeight]}]
+    if {$sites != 3925 || $rows != 359} {
+        lappend wrong "core of $rows rows and $sites sites"
+    }
+    list [expr {[llength $wrong] ? "miss" : "ok"}] \
+        [expr {[llength $wrong] ? [join $wrong ", "] : [format "die %.3f x %.3f um (%.1f um2, aspect %.2f), core of $rows rows and $sites sites" $width $height [expr {$width * $height}] [expr {$width / $height}]]}]
+}
 }
 
 # MACROS
@@ -84,6 +124,7 @@ check macros {
     list [expr {$count == 8 && $found == 8 ? "ok" : "miss"}] "$found of 8 bank macros found, $count macros in all"
 }
 
+if {$targets eq "release"} {
 check macro_orientation {
     set wrong {}
     foreach bank {0 1 2 3} orientation {R0 MY R0 MY} {
@@ -142,6 +183,64 @@ check macro_position {
     }
     list [expr {[llength $wrong] ? "miss" : "ok"}] \
         [expr {[llength $wrong] ? [join $wrong ", "] : [format "two back-to-back pairs on the center line, on the core edges, %.1f um channel between them" $channel]}]
+}
+
+} else {
+# W's macro row: the places of the floorplan table, flush with the north core edge,
+# banks 0 to 3 from west to east, headers in MY west of their operand macros in R0.
+source [file join [file dirname [file normalize [info script]]] .. flow wide_plan.tcl]
+proc master_size {inst} {
+    return [list [um [[$inst getMaster] getWidth]] [um [[$inst getMaster] getHeight]]]
+}
+
+check macro_orientation {
+    set wrong {}
+    foreach bank {0 1 2 3} {
+        foreach kind {operand header} orientation {R0 MY} {
+            if {[$macro($bank,$kind) getOrient] ne $orientation} {
+                lappend wrong "bank $bank $kind [$macro($bank,$kind) getOrient]"
+            }
+        }
+    }
+    list [expr {[llength $wrong] ? "miss" : "ok"}] \
+        [expr {[llength $wrong] ? [join $wrong ", "] : "header macros in MY (pins east), operand macros in R0 (pins west)"}]
+}
+
+check macro_row {
+    set wrong {}
+    set slack [expr {round(0.5 * $dbu)}]
+    set places [wide_plan::macro_places [um [$core xMin]] [um [$core yMin]] [um [$core xMax]] [um [$core yMax]] \
+        [master_size $macro(0,header)] [master_size $macro(0,operand)]]
+    foreach bank {0 1 2 3} {
+        foreach kind {header operand} {
+            set box [$macro($bank,$kind) getBBox]
+            lassign [dict get $places $bank,$kind] x y
+            set dx [expr {[$box xMin] - round($x * $dbu)}]
+            set dy [expr {[$box yMin] - round($y * $dbu)}]
+            if {abs($dx) > $slack || abs($dy) > $slack} {
+                lappend wrong [format "bank %d %s is %.2f um off its place in the row" $bank $kind \
+                    [um [expr {sqrt(double($dx) * $dx + double($dy) * $dy)}]]]
+            }
+            if {[$core yMax] - [$box yMax] > $slack} {
+                lappend wrong "bank $bank $kind is not flush with the north core edge"
+            }
+        }
+    }
+    set west_end [um [expr {[[$macro(1,operand) getBBox] xMax]}]]
+    set east_start [um [expr {[[$macro(2,header) getBBox] xMin]}]]
+    set gap [expr {$east_start - $west_end}]
+    set channels {}
+    foreach bank {0 1 2 3} {
+        lappend channels [format %.1f [um [expr {[[$macro($bank,operand) getBBox] xMin] - [[$macro($bank,header) getBBox] xMax]}]]]
+    }
+    set centre [um [expr {([$core xMin] + [$core xMax]) / 2}]]
+    if {abs(($west_end + $east_start) / 2 - $centre) > 0.5} {
+        lappend wrong [format "the gap stands %.2f um off the core centre" [expr {($west_end + $east_start) / 2 - $centre}]]
+    }
+    list [expr {[llength $wrong] ? "miss" : "ok"}] \
+        [expr {[llength $wrong] ? [join $wrong ", "] : [format "eight macros at their places along the north edge, %.1f um centre gap, channels %s um" $gap [join $channels ", "]]}]
+}
+
 }
 
 check macro_legality {
@@ -265,6 +364,7 @@ proc pin_side_misses {names edge layers} {
     return $wrong
 }
 
+if {$targets eq "release"} {
 check message_pins {
     set wrong {}
     set ports(0) [ports_matching msg0_*]
@@ -334,6 +434,98 @@ check scan_pins {
     list [expr {[llength $wrong] || [llength $names] != 33 ? "miss" : "ok"}] \
         [expr {[llength $wrong] ? "[llength $wrong] misses, first [lindex $wrong 0]" \
             : "[llength $names] scan pins on the south edge on M5"}]
+}
+
+} else {
+# W's pin edges: messages, the core clock and reset at the north centre on M5, port 0
+# west of port 1; each dispatch port and its credit bit in its own eighth of the south
+# edge on M5, port 0 at the west end; the register port north of scan on the west edge
+# on M4 and M6; none on the east edge.
+check north_pins {
+    set wrong {}
+    set group_names(0) [ports_matching msg0_*]
+    set group_names(1) [ports_matching msg1_*]
+    set group_names(clock) [list clk_core rst_core_n]
+    set all [concat $group_names(0) $group_names(1) $group_names(clock)]
+    lappend wrong {*}[pin_side_misses $all north {M5}]
+    set centre_x [expr {([$die xMin] + [$die xMax]) / 2}]
+    foreach group {0 clock 1} {
+        set low($group) [$die xMax]
+        set high($group) [$die xMin]
+        foreach name $group_names($group) {
+            set x [lindex [pin_place $name] 0]
+            if {abs($x - $centre_x) > 20 * $dbu} {
+                lappend wrong "$name is over 20 um from the north centre"
+            }
+            set low($group) [expr {min($low($group), $x)}]
+            set high($group) [expr {max($high($group), $x)}]
+        }
+    }
+    if {$high(0) >= $low(clock) || $high(clock) >= $low(1)} {
+        lappend wrong "the north pins are not port 0, clock and reset, port 1 from west to east"
+    }
+    list [expr {[llength $wrong] || [llength $all] != 172 ? "miss" : "ok"}] \
+        [expr {[llength $wrong] ? "[llength $wrong] misses, first [lindex $wrong 0]" \
+            : [format "%d pins at the north centre on M5 (%.1f to %.1f um), port 0 west of the clock and reset, port 1 east" \
+                [llength $all] [um $low(0)] [um $high(1)]]}]
+}
+
+check dispatch_pins {
+    set wrong {}
+    set eighth [expr {double([$die dx]) / 8}]
+    set count 0
+    for {set port 0} {$port < 8} {incr port} {
+        set names [concat [ports_matching dsp${port}_*] [list core_credit\[$port\]]]
+        incr count [llength $names]
+        lappend wrong {*}[pin_side_misses $names south {M5}]
+        set west [expr {[$die xMin] + $port * $eighth}]
+        set east [expr {$west + $eighth}]
+        foreach name $names {
+            set x [lindex [pin_place $name] 0]
+            if {$x < $west || $x > $east} {
+                lappend wrong "$name lies outside the eighth of core $port"
+            }
+        }
+    }
+    list [expr {[llength $wrong] || $count != 1368 ? "miss" : "ok"}] \
+        [expr {[llength $wrong] ? "[llength $wrong] misses, first [lindex $wrong 0]" \
+            : [format "%d pins on the south edge on M5, each port and its credit in its own eighth (%.2f um), core 0 west" $count [um $eighth]]}]
+}
+
+check west_pins {
+    set register [concat [ports_matching cfg_*] [list clk_cfg rst_cfg_n]]
+    set scan [ports_matching scan_*]
+    set wrong [pin_side_misses [concat $register $scan] west {M4 M6}]
+    set lowest [$die yMax]
+    foreach name $register {
+        set lowest [expr {min($lowest, [lindex [pin_place $name] 1])}]
+    }
+    set highest [$die yMin]
+    foreach name $scan {
+        set highest [expr {max($highest, [lindex [pin_place $name] 1])}]
+    }
+    if {$highest >= $lowest} {
+        lappend wrong "the register port is not north of scan"
+    }
+    set count [expr {[llength $register] + [llength $scan]}]
+    list [expr {[llength $wrong] || [llength $register] != 75 || [llength $scan] != 33 ? "miss" : "ok"}] \
+        [expr {[llength $wrong] ? "[llength $wrong] misses, first [lindex $wrong 0]" \
+            : "[llength $register] register port, clock and reset pins north of [llength $scan] scan pins on the west edge on M4 and M6"}]
+}
+
+check east_pins {
+    set east {}
+    foreach term [$block getBTerms] {
+        if {[$term getSigType] ne "SIGNAL"} continue
+        set place [pin_place [$term getName]]
+        if {[llength $place] && [edge_of {*}[lrange $place 0 1]] eq "east"} {
+            lappend east [$term getName]
+        }
+    }
+    list [expr {[llength $east] ? "miss" : "ok"}] \
+        [expr {[llength $east] ? "[llength $east] pins on the east edge, first [lindex $east 0]" : "no pin on the east edge"}]
+}
+
 }
 
 # SCAN
