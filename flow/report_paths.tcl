@@ -36,5 +36,58 @@ foreach path [lrange $worst 0 19] {
     set start [get_full_name [get_property $path startpoint]]
     puts [format "worst %2d %7.1f ps %s <- %s (%s)" $rank [get_property $path slack] $end $start [unit $end]]
 }
+# WORST END OF EACH PATH CLASS
+# Each end is classed by the units of its worst path's start and end, so a class shows
+# its worst end whose own worst path belongs to it.
+proc part {name} {
+    if {[regexp {^(msg[01]_|core_credit)} $name]} { return message_in }
+    if {[regexp {^dsp} $name]} { return dispatch_pin }
+    if {[regexp {^(cfg_|clk_cfg|rst_cfg)} $name]} { return register_port }
+    if {[regexp {u_ingress|u_router} $name]} { return ingress }
+    if {[regexp {u_bank\.u_queue\.} $name]} { return queue }
+    if {[regexp {u_bank\.u_(match|header_ram|operand_ram|operand_store)\.} $name]} { return match }
+    if {[regexp {u_bank\.u_(assembler|ready_queue)\.} $name]} { return assembler }
+    if {[regexp {u_crossbar\.} $name]} { return port }
+    if {[regexp {u_reg_port\.|u_reg_core\.} $name]} { return register_port }
+    if {[regexp {u_allocator\.} $name]} { return allocator }
+    return other
+}
+proc path_class {start end} {
+    set from [part $start]
+    set to [part $end]
+    if {$from eq "register_port" || $to eq "register_port"} { return register_port }
+    if {$from in {message_in ingress} && $to eq "queue"} { return ingress_to_queue }
+    if {$from eq "queue" && $to eq "match"} { return queue_to_match }
+    if {$from eq "match" && $to eq "assembler"} { return match_to_assembler }
+    if {$from in {match assembler} && $to eq "port"} { return bank_to_port }
+    if {$from eq "port" && $to eq "dispatch_pin"} { return port_to_pin }
+    return "other:${from}_to_$to"
+}
+set class_worst [dict create]
+foreach path [find_timing_paths -path_delay max -group_path_count 1000000 -endpoint_path_count 1 -sort_by_slack] {
+    set end [get_full_name [get_property $path endpoint]]
+    set start [get_full_name [get_property $path startpoint]]
+    set class [path_class $start $end]
+    set slack [get_property $path slack]
+    if {![dict exists $class_worst $class] || $slack < [lindex [dict get $class_worst $class] 0]} {
+        dict set class_worst $class [list $slack $end $start]
+    }
+}
+# The named classes, then the worst of the ends in no named class
+set other {}
+foreach class [lsort [dict keys $class_worst]] {
+    lassign [dict get $class_worst $class] slack end start
+    if {[string match other:* $class]} {
+        if {![llength $other] || $slack < [lindex $other 1]} {
+            set other [list [string range $class 6 end] $slack $end $start]
+        }
+        continue
+    }
+    puts [format "class %-20s %7.1f ps %s <- %s" $class $slack $end $start]
+}
+if {[llength $other]} {
+    lassign $other class slack end start
+    puts [format "class %-20s %7.1f ps %s <- %s (%s)" other $slack $end $start $class]
+}
 report_wns -max -digits 1
 report_tns -max -digits 1
