@@ -140,9 +140,13 @@ foreach unit $units {
 }
 
 # GROUPS ON A GRID
-# Grid points in the macro keep-outs are dropped.
+# Grid points in the macro keep-outs are dropped. SPARE_GRID, columns and rows, sets
+# another grid for another outline.
 set columns 8
 set rows 10
+if {[info exists ::env(SPARE_GRID)]} {
+    lassign $::env(SPARE_GRID) columns rows
+}
 set pitch_x [expr {double([$core dx]) / $columns}]
 set pitch_y [expr {double([$core dy]) / $rows}]
 for {set row 0} {$row < $rows} {incr row} {
