@@ -42,11 +42,11 @@ export MACRO_ROWS_HALO_Y = 2.0
 export TAPCELL_TCL = $(DESIGN_DIR)/tapcell.tcl
 export PDN_TCL = $(DESIGN_DIR)/pdn_wide.tcl
 # GRID
-# Release 1.1's stack and bump pitch. The bump column over each header macro carries a
-# bundle of four M7 straps, M7 straps of both rails fill the rest of each header, and
-# M6 pairs at half the pitch lie over the macro row alone.
+# Release 1.1's stack and bump pitch. The bump columns over and beside each header
+# macro carry a bundle of four M7 straps, M7 straps of the other rail fill the rest
+# of each header, and M6 pairs at a third of the pitch lie over the macro row alone.
 export GRID_BUNDLE_STRAPS ?= 4
-export GRID_M6_ROW_STRAPS ?= 1
+export GRID_M6_ROW_STRAPS ?= 2
 export POST_PDN_TCL = $(DESIGN_DIR)/supply_check.tcl
 
 # ROUTING LAYERS
@@ -59,6 +59,10 @@ export POST_DETAIL_PLACE_TCL = $(DESIGN_DIR)/supply_check.tcl
 # The chains are stitched by place once the first timing-driven placement has run,
 # and the spare cells are placed after them.
 export POST_GLOBAL_PLACE_TCL = $(DESIGN_DIR)/global_place_post.tcl
+# Release 1.1's grid of spare groups, 8 by 10, leaves 54 points clear of the macro row
+# in this outline, 64 in release 1.1's. A grid of 15 by 6 leaves 64, so that W has
+# release 1.1's 74 groups with the ten beside the units.
+export SPARE_GRID = 15 6
 
 # TIMING REPAIR
 # Both corners are repaired. At the fast corner a link between neighbouring scan

@@ -34,21 +34,24 @@ foreach column [bump::columns $die_xl $die_xh $core_xl $core_xh] {
 }
 
 # DENSER M6 OVER THE MACRO ROW
-# Straps of both rails halfway between the regular M6 straps, only over the macro row
-# and its halo, carry the header macros' current along the row to the M7 straps.
+# GRID_M6_ROW_STRAPS sets of M6 pairs of both rails, evenly between the regular M6
+# pairs, only over the macro row and its halo, carry the header macros' current along
+# the row to the M7 straps. One set halves the pitch there, two make it a third.
 set core_yl [expr {double([$core yMin]) / $dbu}]
-set row_bottom [expr {double([$core yMax]) / $dbu}]
+set core_yh [expr {double([$core yMax]) / $dbu}]
+set row_bottom $core_yh
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
         set row_bottom [expr {min($row_bottom, double([[$inst getBBox] yMin]) / $dbu - $::env(MACRO_ROWS_HALO_Y))}]
     }
 }
-if {$::env(GRID_M6_ROW_STRAPS)} {
-    set first [expr {0.513 + 2.7}]
+set sets $::env(GRID_M6_ROW_STRAPS)
+for {set set_index 1} {$set_index <= $sets} {incr set_index} {
+    set first [expr {0.513 + $set_index * 5.4 / ($sets + 1)}]
     while {$core_yl + $first < $row_bottom} {
         set first [expr {$first + 5.4}]
     }
-    set count [expr {int(floor(([$core yMax] / double($dbu) - $core_yl - $first - 0.5) / 5.4)) + 1}]
+    set count [expr {int(floor(($core_yh - $core_yl - $first - 0.5) / 5.4)) + 1}]
     add_pdn_stripe -grid {core} -layer {M6} -width {0.288} -spacing {0.096} -pitch {5.4} -offset $first \
         -number_of_straps $count
     utl::info FLW 940 [format "%d pairs of M6 straps added over the macro row, from %.3f um." $count [expr {$core_yl + $first}]]
@@ -56,8 +59,10 @@ if {$::env(GRID_M6_ROW_STRAPS)} {
 
 # M7 STRAPS OF BOTH RAILS OVER EACH HEADER MACRO
 # The header macros draw the most current for their area. The bump column over each
-# one carries one rail; straps of both rails fill the rest of the macro's width, on
-# M7 tracks, clear of the column's straps. They lie under no bump.
+# one carries one rail in its bundle; straps of the other rail fill the rest of the
+# macro's width, on M7 tracks, clear of the column's straps. They lie under no bump.
+# Straps of both rails in turn there left bank 0's header, whose VSS comes from the
+# east alone, 15.7 mV of VSS drop.
 set taken {}
 foreach column [bump::columns $die_xl $die_xh $core_xl $core_xh] {
     lappend taken {*}[lindex $column 2]
@@ -95,7 +100,6 @@ foreach inst [$block getInsts] {
             -pitch [expr {$core_xh - $core_xl}] -offset [expr {$x - $core_xl}]
         lappend taken $x
         lappend added "$net [format %.3f $x]"
-        set net [expr {$net eq "VDD" ? "VSS" : "VDD"}]
     }
     utl::info FLW 942 "Header [$inst getName]: [llength $added] M7 straps ($added)."
 }
