@@ -372,3 +372,10 @@ first-paths: $(RESULTS)/3_place.odb flow/report_paths.tcl
 		PATHS_SET_RC="$(call orfs_value,SET_RC_TCL)" \
 		$(LAYPNR) -exit -no_splash flow/report_paths.tcl,$(FLOW_DIR)/reports/first_paths.txt)
 	@grep -E '^(ends_under_zero|unit|worst|class|wns|tns)' $(FLOW_DIR)/reports/first_paths.txt
+
+# DENSITY AND CONGESTION MAPS
+# Cell cover of the placed design and the gcells that the first global route left
+# over their adjusted capacity, as one picture.
+$(FLOW_DIR)/maps.png: $(FLOW_DIR)/ade_placed.def $(RESULTS)/5_1_grt.odb flow/maps.py
+	python3 flow/maps.py $< $(ORFS_HOME)/reports/asap7/ade/base/congestion_post_repair_timing.rpt $@ \
+		$(call orfs_value,TECH_LEF) $(call orfs_value,SC_LEF) $(call orfs_value,ADDITIONAL_LEFS)
