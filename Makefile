@@ -315,13 +315,20 @@ own-checks-revb:
 # The four configurations are judged even when one fails. A whole run of four
 # sign-offs in a row would take about four and a half hours, so they run two at a
 # time, each on half the cores, and each one's output is printed when both have ended.
+# The pairs call sign-off alone: their inputs are built before, and two makes at
+# once would make revision B's patched copy at the same time.
 SIGNOFF_PAIR_CORES := 7
+SIGNOFF_RUN_R11 = signoff run $(SIGNOFF_CONFIG) --release -j $(SIGNOFF_PAIR_CORES) --out $(SIGNOFF_DIR)/ade
+SIGNOFF_RUN_REVB = signoff run $(REVB_SIGNOFF_CONFIG) --release -j $(SIGNOFF_PAIR_CORES) --out $(SIGNOFF_DIR)/ade_revb
+SIGNOFF_RUN_1G = signoff run $(GRADE_SIGNOFF_CONFIG) -j $(SIGNOFF_PAIR_CORES) --out $(SIGNOFF_DIR)/ade_1g
+SIGNOFF_RUN_WIDE = signoff run $(WIDE_SIGNOFF_CONFIG) --release -j $(SIGNOFF_PAIR_CORES) --out $(SIGNOFF_DIR)/ade_wide
 
 define signoff_pair
-	$(MAKE) $(1) SIGNOFF_CORES=$(SIGNOFF_PAIR_CORES) > $(SIGNOFF_DIR)/$(1).out 2>&1 & first=$$!; \
-	$(MAKE) $(2) SIGNOFF_CORES=$(SIGNOFF_PAIR_CORES) > $(SIGNOFF_DIR)/$(2).out 2>&1 & second=$$!; \
+	echo "$(1)"; echo "$(3)"; \
+	$(1) > $(SIGNOFF_DIR)/$(2).out 2>&1 & first=$$!; \
+	$(3) > $(SIGNOFF_DIR)/$(4).out 2>&1 & second=$$!; \
 	wait $$first || failed=1; wait $$second || failed=1; \
-	cat $(SIGNOFF_DIR)/$(1).out $(SIGNOFF_DIR)/$(2).out
+	cat $(SIGNOFF_DIR)/$(2).out $(SIGNOFF_DIR)/$(4).out
 endef
 
 signoff: final $(FLOW_DIR)/ade_placed.def $(REVB_INPUTS) grade-final grade-placed-def $(WIDE_INPUTS)
@@ -333,8 +340,8 @@ signoff: final $(FLOW_DIR)/ade_placed.def $(REVB_INPUTS) grade-final grade-place
 	$(MAKE) wide-check || failed=1; \
 	$(MAKE) grade-bumps-check || failed=1; \
 	$(MAKE) wide-bumps-check || failed=1; \
-	$(call signoff_pair,signoff-run,signoff-run-revb); \
-	$(call signoff_pair,signoff-run-1g,signoff-run-wide); \
+	$(call signoff_pair,$(SIGNOFF_RUN_R11),ade,$(SIGNOFF_RUN_REVB),ade_revb); \
+	$(call signoff_pair,$(SIGNOFF_RUN_1G),ade_1g,$(SIGNOFF_RUN_WIDE),ade_wide); \
 	$(MAKE) reset-probe || failed=1; \
 	$(MAKE) own-checks SIGNOFF_PARASITICS=$(SIGNOFF_DIR)/ade/parasitics || failed=1; \
 	$(MAKE) own-checks-revb || failed=1; \
