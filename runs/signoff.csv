@@ -47,3 +47,19 @@ ade_revb,setup_slack_ns,0.156819
 ade_revb,synth_cells,37912
 ade_revb,timed_endpoints,52930
 ade_revb,wire_length_um,448125
+ade_wide,bench_frames_per_cycle,0.5
+ade_wide,bench_latency_cycles,12
+ade_wide,bench_msgs_per_cycle,2
+ade_wide,cell_area_um2,7758.75
+ade_wide,core_area_um2,20544.3
+ade_wide,die_area_um2,21216.2
+ade_wide,excepted_endpoints,300
+ade_wide,exceptions,18
+ade_wide,hold_slack_ns,0.006735
+ade_wide,max_delays_ns,1.176
+ade_wide,period_ns,1.176
+ade_wide,power_mw,61.4652
+ade_wide,setup_slack_ns,0.155199
+ade_wide,synth_cells,37912
+ade_wide,timed_endpoints,52930
+ade_wide,wire_length_um,476105
