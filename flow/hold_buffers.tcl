@@ -40,7 +40,43 @@ proc chain_kind {inst} {
     return [lindex [dict keys $kinds] 0]
 }
 
+# SOURCE OF A BUFFER CHAIN
+# A hold buffer is also counted by what drives the head of its chain: a message input,
+# a credit input, another input port, or a cell inside the block.
+proc chain_source {inst} {
+    for {set depth 0} {$depth < 1000} {incr depth} {
+        set net [[$inst findITerm A] getNet]
+        if {$net eq "NULL"} {
+            return "unconnected"
+        }
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "INPUT"} {
+                set port [$bterm getName]
+                if {[string match msg* $port]} { return "message input" }
+                if {[string match core_credit* $port]} { return "credit input" }
+                return "other input"
+            }
+        }
+        set driver "NULL"
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "NULL" || ![is_hold_buffer $driver]} {
+            return "internal"
+        }
+        set inst $driver
+    }
+    return "internal"
+}
+
 set kinds {"scan link" "SRAM input" "function path" "output port" "mixed"}
+set sources {"message input" "credit input" "other input" "internal" "unconnected"}
+set by_source [dict create]
+foreach source $sources {
+    dict set by_source $source 0
+}
 set counts [dict create]
 set listed [dict create]
 foreach kind $kinds {
@@ -67,6 +103,7 @@ foreach inst [$block getInsts] {
     }
     set kind [chain_kind $inst]
     dict incr counts $kind
+    dict incr by_source [chain_source $inst]
     incr total
     if {[dict exists $repair_cells [$inst getName]]} {
         dict incr listed $kind
@@ -79,3 +116,7 @@ foreach kind $kinds {
 }
 puts [format "%-14s %8d %10d" total $total [tcl::mathop::+ {*}[dict values $listed]]]
 puts "post-route repair cells [dict size $repair_cells], hold buffers among them [tcl::mathop::+ {*}[dict values $listed]]"
+puts [format "%-14s %8s" source buffers]
+foreach source $sources {
+    puts [format "%-14s %8d" $source [dict get $by_source $source]]
+}
