@@ -159,8 +159,24 @@ check abstract_layers {
 }
 
 # Pins are held to the layout's shape, and their edge to the floorplan's side for
-# each interface.
+# each interface: release 1.1's sides, or derivative W's when CHECK_PIN_PLAN is wide.
+set pin_plan release
+if {[info exists ::env(CHECK_PIN_PLAN)] && $::env(CHECK_PIN_PLAN) ne ""} {
+    set pin_plan $::env(CHECK_PIN_PLAN)
+}
+if {$pin_plan ni {release wide}} {
+    puts "FAIL handoff_views: no pin plan named $pin_plan"
+    exit 1
+}
 proc planned_side {name} {
+    if {$::pin_plan eq "wide"} {
+        switch -glob $name {
+            msg* - clk_core - rst_core_n {return north}
+            dsp* - core_credit* {return south}
+            cfg* - clk_cfg - rst_cfg_n - scan* {return west}
+        }
+        return none
+    }
     switch -glob $name {
         msg* {return west}
         dsp* - core_credit* {return east}

@@ -8,6 +8,8 @@ HANDOFF_FUNC_SDC ?= constraints/ade_func.sdc
 HANDOFF_SHIFT_SDC ?= constraints/ade_shift.sdc
 HANDOFF_SIGNOFF_PARASITICS ?= $(SIGNOFF_DIR)/ade_revb/parasitics
 HANDOFF_SIGNOFF_TIMING ?= $(SIGNOFF_DIR)/ade_revb/timing
+# The pin sides that the abstract is held to: release 1.1's, or W's
+HANDOFF_PIN_PLAN ?= release
 FINAL_DIR ?= $(BUILD)/final
 
 include tools/handoff_tools.mk
@@ -148,6 +150,7 @@ define check_handoff_views
 	$(call run_check,handoff_views,env \
 		CHECK_LEF=$(HANDOFF_DIR)/ade.lef \
 		CHECK_DEF=$(HANDOFF_INPUTS)/ade.def \
+		CHECK_PIN_PLAN=$(HANDOFF_PIN_PLAN) \
 		CHECK_SLOW_LIBERTY=$(HANDOFF_DIR)/ade_ss.lib \
 		CHECK_FAST_LIBERTY=$(HANDOFF_DIR)/ade_ff.lib \
 		CHECK_WORK=$(HANDOFF_DIR)/work \

@@ -84,7 +84,8 @@ WIDE_RESULTS := $(WIDE_DIR)/orfs/results/asap7/ade/base
 handoff-wide:
 	@cmp -s $(WIDE_RESULTS)/6_final.odb $(WIDE_FINAL_DIR)/6_final.odb || cp $(WIDE_RESULTS)/6_final.odb $(WIDE_FINAL_DIR)/6_final.odb
 	$(MAKE) handoff HANDOFF_DIR=$(WIDE_HANDOFF_DIR) HANDOFF_FINAL_DIR=$(WIDE_FINAL_DIR) \
-		HANDOFF_SIGNOFF_PARASITICS=$(SIGNOFF_DIR)/ade_wide/parasitics HANDOFF_SIGNOFF_TIMING=$(SIGNOFF_DIR)/ade_wide/timing
+		HANDOFF_SIGNOFF_PARASITICS=$(SIGNOFF_DIR)/ade_wide/parasitics HANDOFF_SIGNOFF_TIMING=$(SIGNOFF_DIR)/ade_wide/timing \
+		HANDOFF_PIN_PLAN=wide
 
 # Pictures of the placed and the final layout
 .PHONY: wide-placed-picture
