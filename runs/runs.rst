@@ -391,6 +391,66 @@ Area is the die area. Each run has its record beside this file.
      - 0
      - 21,217
      - ``make_signoff_release.txt``
+   * - X0
+     - 3
+     - W's first layout through global route (grid 1, spare grid 8 by 10)
+     - +164.6 after the tree
+     - 0
+     - +5.2
+     - 102 gcells over the adjusted capacity, none short of tracks
+     - not run
+     - 21,216
+     - ``derivative_w.rst``
+   * - X1
+     - 3
+     - W's first layout, whole sign-off
+     - +152.8 (sign-off)
+     - 0
+     - +8.0 (sign-off)
+     - 0
+     - 0
+     - 21,216
+     - ``derivative_w.rst`` (Grid)
+   * - X2
+     - 3
+     - W, grid 2 and spare grid 15 by 6: sign-off's parasitics, slack, power and ir
+     - +156.6 (sign-off)
+     - 0
+     - +8.5 (sign-off)
+     - 0
+     - 0
+     - 21,216
+     - ``derivative_w.rst`` (Grid)
+   * - X3
+     - 3
+     - W, grid 3: the same checks
+     - +155.2 (sign-off)
+     - 0
+     - +6.7 (sign-off)
+     - 0
+     - 0
+     - 21,216
+     - ``derivative_w.rst`` (Grid)
+   * - X4
+     - 3
+     - W's final layout, whole sign-off with ``--record``
+     - +155.2 (sign-off)
+     - 0
+     - +6.7 (sign-off)
+     - 0
+     - 0
+     - 21,216
+     - ``signoff.csv``, ``derivative_w.rst``
+   * - X5
+     - 3
+     - W's own checks, hand-off and power groups on run X4's output
+     - not read
+     - not read
+     - not read
+     - 0
+     - 0
+     - 21,216
+     - ``derivative_w.rst`` (Hand-off)
 
 Run E is the layout of commit c1c7119: the same flow as run D with the pad
 via on M7 and the header memories 72 nm from the operand memories. It failed
@@ -501,3 +561,19 @@ OPEN for the grade with only its pending rows open, and every other check of
 the run passed: the reset probe, the own checks of all three layouts with
 ``scan-hold``, the grade's clock arrival, the power groups, and both hand-offs
 with ``mode_references`` and ``shift_constraints``.
+
+Runs X0 to X6 belong to release 1.5, derivative W: revision B's block in a
+strip 214.110 um wide by 99.090 um tall. Run X0 is W's first layout through
+global route (commit 7aebdbc's flow, with release 1.1's spare grid), with the
+paths by class after the first global placement of W and of release 1.1's own
+flow database, the stage reports and the maps. Run X1 is the whole sign-off of
+W's first routed layout (commit 7aebdbc): every check passed but ``ir`` (VSS
+20.6 mV, 2.95%, at bank 0's header macro) and ``record`` (no row for W yet).
+Runs X2 and X3 are sign-off's parasitics, slack, power and ir on the layouts of
+the second and third grids (the third is commit b6e0aed's flow). Run X4 is the
+whole sign-off of the final layout, DEF 27a90396...cf6e12, with ``--record``
+(SIGNOFF PASS, 29 checks; the seven faults that apply only at a release were
+not planted). Run X5 is W's own checks, hand-off and power groups on run X4's
+output. Faults ``scan_chain_broken``, ``gds_m8_strap`` and ``macro_off_row``
+were also planted by hand in copies of W's files, and each check printed the
+configuration's expected failure.
