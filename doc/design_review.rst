@@ -383,6 +383,81 @@ product's place) had its own review, with five findings.
        ``mutants`` checks stay pending with that cause.
      - ``make reset-probe`` (run W1); ``signoff/pending``
 
+The plan of release 1.5 (derivative W, revision B's block in a wide outline of the
+next cluster) had its own review, with four findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR31
+     - The plan asked for a die of at most 21,216 um2 and at least 1% under
+       it while naming an outline of about 215.8 by 98.3 um. On the row and
+       site grid the nearest outlines give 21,212.6 and 21,217.9 um2, so the
+       stated outline and the product's locked area window (21,216 to
+       21,217 um2) could not both hold. The project's floorplan target check
+       also enforced release 1.1's aspect, spine and pin sides, which W
+       breaks by design.
+     - high
+     - The outline is 214.110 by 99.090 um (359 rows, 3,925 core sites),
+       21,216.2 um2, inside the window. W has its own floorplan targets
+       (outline and rows, macro row, pin edges and order), chosen by its flow
+       settings; release 1.1's stay for the released layouts.
+     - Sign-off's ``die_area_um2`` goal in W's runs; ``make
+       wide-floorplan-targets`` (seen to fail on bank 0's header moved 2 um,
+       the fault ``macro_off_row``)
+   * - DR32
+     - Release 1.1's grid puts its wide M7 bundles and cross straps near the
+       die's centre line, which in W is the message gap, while three of the
+       four header macros sit 45 to 95 um away on single straps. A pass at
+       2.5% would also leave the next chip no share of the drop.
+     - high
+     - W's own target is release 1.1's drop, 14.8 mV on VDD and 15.0 mV on
+       VSS. Three grids were judged by sign-off on routed layouts: bundles
+       under the column over each header (14.3 and 20.6 mV), bundles also
+       under the other rail's columns beside each header (10.1 and 15.7 mV),
+       and with the other rail's M7 straps over the rest of each header and
+       M6 pairs at a third of the pitch over the macro row alone (7.55 and
+       11.4 mV), which was kept.
+     - Sign-off's ``ir`` in runs X1 to X4; the chip's share in the
+       integration notes (Derivative W)
+   * - DR33
+     - The plan gave the four beat buses (672 wires) about 20 um of M4 and M6
+       in the south band, which after the straps holds about 515 of them, and
+       ``reg_core`` at the west end would add about 330 backdoor and counter
+       wires across the whole width.
+     - medium
+     - Not done as planned: no band or unit is fenced. The placer put the
+       crossbar's port registers in their eighths along the south edge and
+       the beat wires spread over the lower half of the die; ``reg_port``
+       sits at the west end by its pins (centroid 3.0, 57.4 um), but
+       ``reg_core`` sits at the west (centroid 21.8, 44.9 um), not by the
+       allocator (162.9, 11.8 um). Open in the README.
+     - Global route of runs X0 and the final flow (gcells over the adjusted
+       capacity in the south band, none short of tracks; 0 violations after
+       detailed routing); ``runs/ade_wide_maps.png``; the unit centroids in
+       ``runs/derivative_w.rst``
+   * - DR34
+     - The plan put the ingress, router and bank queues in a 30 um
+       north-centre gap, 1,092 um2 of rows after the halos, against about
+       1,000 um2 of cells, beside 172 pins, the clock root and the reset
+       synchronizer.
+     - medium
+     - The gap is 40.7 um and the match channels 13.2 um. Only the ingress
+       registers and router decode sit in the gap (centroids 99.7 and 112.1
+       um, 91 um up), but the placer took the bank queues towards it as well:
+       banks 0 and 1 at 86 um, banks 2 and 3 at 115 um, not under their own
+       groups. No fence was set, since the ingress-to-queue class met timing;
+       open in the README.
+     - Density map and the ingress-to-queue class of the first placement
+       (run X0: +230.5 ps before repair); sign-off's ``slack`` in run X4; the
+       unit centroids in ``runs/derivative_w.rst``
+
 Mutant survivor
 ---------------
 
