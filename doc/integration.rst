@@ -409,6 +409,91 @@ modes, scan shift through 16 chains, the spare cells (74 groups, placed by the s
 as for the 850 MHz product. The bench's ``reset_core`` run fails at 1.0 GHz on its own bound of a register acknowledge
 (specification, 1.0 GHz grade), and the grade's sign-off lists it as pending.
 
+Derivative W
+------------
+
+Derivative W (release 1.5) is revision B's block laid out anew for a cluster that puts its eight cores in one row
+under the engine and the router above it. Its die is 214.110 um wide and 99.090 um tall (21,216.2 um2, the product's
+area), with release 1.1's 1.08 um core margins. Function, clocks, modes, ports, port budgets and the register map are
+revision B's; the outline, pins, grid, placement, trees and routing are its own. Its views are built by ``make
+handoff-wide`` into ``build/handoff_wide/`` with the same names and checks as revision B's, except that its abstract is
+checked against its own layout only, since it has a footprint of its own.
+
+Pin map by edge (pin centres on the die edge, 0.144 um pitch along each edge):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Layer
+     - Pins, in order
+   * - North
+     - M5
+     - from 94.8 to 119.4 um: ``msg0_*`` (``operand``, ``gen``, ``slot``, ``frame``, ``type``, ``ready``, ``valid``,
+       highest index first, from the west), ``clk_core``, ``rst_core_n``, then ``msg1_*`` (``valid``, ``ready``,
+       ``type``, ``frame``, ``slot``, ``gen``, ``operand``, lowest index first)
+   * - South
+     - M5
+     - port N's ``dspN_valid``, ``dspN_last``, ``dspN_data[0]`` to ``[167]`` and ``core_credit[N]`` from the west,
+       centred in the eighth of the edge from N x 26.764 to (N + 1) x 26.764 um, port 0 at the west end
+   * - West
+     - M4 and M6 in turn
+     - from 51.5 um north: ``clk_cfg``, ``rst_cfg_n``, ``cfg_req``, ``cfg_write``, ``cfg_addr``,
+       ``cfg_wdata``, ``cfg_ack``, ``cfg_rdata``; from 47.5 um south: ``scan_en``, ``scan_in[0]`` to ``[15]``,
+       ``scan_out[0]`` to ``[15]``
+   * - East
+     - none
+     -
+
+The exact shapes are in the abstract, ``ade.lef``.
+
+Clock arrival at the port registers, which the next chip balances its trees to (W's own figures, not release 1.1's;
+sign-off's ``clock_arrival`` figures of run X4):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - W, SS / TT / FF (ps)
+     - Release 1.1, SS / FF (ps)
+   * - ``clk_core``
+     - 256.4 / 181.8 / 140.3
+     - 285.2 / 159.9
+   * - ``clk_cfg``
+     - 86.4 / 61.0 / 47.2
+     - 86.2 / 48.0
+
+The spread of ``clk_core`` over the 1,736 port registers is 25.3 ps at SS (the ready outputs of the ingress arrive
+latest), and the skew over all registers 37.2 ps (release 1.1: 10.8 and 22.5 ps). The clock enters at the north
+centre and reaches the ends of the 214 um die through the tree that the flow builds.
+
+Power and drop (run X4):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - W
+     - Release 1.1
+   * - Workload power (TT)
+     - 61.465 mW
+     - 61.146 mW
+   * - Drop on VDD, left to the chip of 17.5 mV
+     - 7.55 mV (1.08%) at bank 3's header macro, 9.9 mV
+     - 14.8 mV (2.11%), 2.7 mV
+   * - Drop on VSS, left to the chip of 17.5 mV
+     - 11.4 mV (1.63%) at bank 0's header macro, 6.1 mV
+     - 15.0 mV (2.14%), 2.5 mV
+   * - Bumps
+     - on M7 at a 30 um pitch for each rail, VSS 15 um off VDD, rows at 4.5, 34.5, 64.5 and 94.5 um; 52 source
+       points per rail (``signoff/ade_wide_bumps.toml``)
+     - the same pitch
+
+W's grid keeps release 1.1's stack (M1 and M2 rails, M5 and M6 straps, M7 straps under the bump columns). The bump
+columns over and beside each header macro carry bundles of four M7 straps, M7 straps of the other rail cover the rest
+of each header, and M6 pairs at a third of the pitch lie over the macro row. The chip's own drop up to the bumps is
+release 1.1's, since the power is the same within 0.5%.
+
 Estimates
 ---------
 

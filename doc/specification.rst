@@ -550,6 +550,44 @@ with one buffer beside its port, and each clock a buffer at its root
 (``flow/pdn_1g.tcl``) to keep the chip's share of the drop at 1.0 GHz. The
 run record of the grade gives the paths, the changes and the figures.
 
+Derivative W
+~~~~~~~~~~~~
+
+Derivative W (release 1.5) is revision B's block laid out anew for a cluster
+whose eight cores stand in one row under the engine, with the router above it.
+Its RTL, bench, reference model, clocks, modes, ports and port budgets are
+revision B's; its outline, pins and floorplan replace those of the Floorplan
+section above, and are checked by their own targets (``make
+wide-floorplan-targets``).
+
+- Outline: 214.110 um wide by 99.090 um tall (21,216.2 um2, inside the
+  product's area window of 21,216 to 21,217 um2), core inset by 1.08 um: 359
+  rows of 3,925 sites. With release 1.1's cell area it is 48.1% full at the
+  floorplan.
+- Macros: a row flush with the north core edge, banks 0 to 3 from west to
+  east, two bank groups on each side of a 40 um gap at the centre of the
+  north edge. In each group the header macro (MY, pins east) and the operand
+  macro (R0, pins west) face each other across a 13 um channel for the bank's
+  match unit. The places are computed in ``flow/wide_plan.tcl``, which the
+  macro placement, the grid and the target check read.
+- Pins: messages, ``clk_core`` and ``rst_core_n`` at the north centre on M5,
+  port 0 west of port 1 with the clock and reset between them; each dispatch
+  port's pins and credit bit centred in its own eighth of the south edge on
+  M5, port 0 at the west end; ``cfg_*``, ``clk_cfg`` and ``rst_cfg_n`` north
+  of the west edge's middle and the scan pins south of it, on M4 and M6; none
+  on the east edge.
+- Grid: release 1.1's stack and bump pitch, the bump grid centred on the
+  die, bundles of four M7 straps under the bump columns over and beside each
+  header macro, the other rail's M7 straps over the rest of each header, and
+  M6 pairs at a third of the pitch over the macro row. W's target for the
+  static drop is release 1.1's, 14.8 mV on VDD and 15.0 mV on VSS.
+- Spare cells: release 1.1's 74 groups; the grid of spare groups is 15 by 6,
+  since release 1.1's 8 by 10 leaves only 54 points clear of the macro row.
+- The plan places each bank queue under its own group and ``reg_core`` by the
+  allocator at the south centre. No unit is fenced, and the placer puts the
+  queues between the ingress and their banks and ``reg_core`` at the west
+  (record of derivative W); that part of the plan is open.
+
 Power grid
 ----------
 
