@@ -10,6 +10,24 @@ block is closed flat on ASAP7 with the metal stack cut to M7, at 850 MHz.
 
 <img src="runs/ade_layout.png" width="280" alt="Routed layout of ade, 850 MHz">
 <img src="runs/ade_1g_layout.png" width="280" alt="Routed layout of ade, 1.0 GHz grade">
+<img src="runs/ade_wide_layout.png" width="420" alt="Routed layout of ade, derivative W">
+
+**Release 1.5 (derivative W).** W is revision B's block laid out anew in the
+strip that the next cluster gives the engine: 214.110 um wide by 99.090 um
+tall (21,216.2 um2), with the eight macros in a row along the north edge, the
+messages and the core clock at the north centre, each dispatch port in its own
+eighth of the south edge under its core, and the register port and scan on
+the west edge. It runs at 850 MHz with revision B's RTL, bench and
+constraints; its configuration is `signoff/ade_wide.toml`, its flow settings
+`flow/config_wide.mk`, and its record `runs/derivative_w.rst`. Its whole
+sign-off (run X4, with `--record`) gave SIGNOFF PASS with setup +155.2 ps at
+SS and hold +6.7 ps at FF, and a static drop of 7.55 mV on VDD and 11.4 mV on
+VSS, under its own target of release 1.1's 14.8 and 15.0 mV after three grids
+(runs X1 to X3). Its own checks and hand-off views pass (run X5). A
+clean-clone `make signoff` of all four configurations (run X6) is running;
+until its result is written here, W is signed off only without the release
+bars, whose seven release faults were planted by hand (run record, runs X).
+
 
 **Release 1.4** changes no layout. Shift mode is now timed in the project's
 own checks and hand-off as sign-off times it: copies of the kit's sequential
@@ -88,41 +106,46 @@ holds its ports, pins, pin order and outline to release 1.1's final DEF.
 
 ## Targets and results
 
-Figures come from runs S and T (release 1.1 and revision B) and runs V5 and V6
-(the grade) in `runs/runs.rst`, as the last column says. Release 1.4 changes
-no layout, and run W4 (commit c8dcea8) gave the same sign-off figures.
+Figures come from runs S and T (release 1.1 and revision B), runs V5 and V6
+(the grade) and run X4 (W, whole sign-off with `--record` of the layout
+27a90396...cf6e12) in `runs/runs.rst`, as the last column says; W's hold
+buffers and Vt shares are from the flow's reports of that layout, and its own
+checks from run X5. Release 1.4 changes no layout, and run W4 (commit c8dcea8)
+gave the same sign-off figures for the three earlier layouts.
 
-| Target | Limit | Release 1.1 (850 MHz) | Revision B (850 MHz) | Grade (1.0 GHz) | Run |
-|---|---|---|---|---|---|
-| Clock `clk_core` | 1.176 ns, grade 1.0 ns | met | met | met | sign-off, S and V5 |
-| Clock `clk_cfg` | 5.0 ns, asynchronous | met in both modes | met in both modes | met in both modes | sign-off, S and V5 |
-| Setup at SS, `func` | release 1.1 at least 150 ps, grade at least 10 ps | +156.8 ps | +156.8 ps | +26.0 ps | sign-off, S and V5 |
-| Hold at FF, both modes | at least 5 ps | +7.6 ps | +7.9 ps | +8.5 ps | sign-off, S and V5 |
-| Messages per cycle, workload | at least 1.98 | 2.000 | 2.000 | 2.000 | bench `workload` |
-| Frames per cycle, workload | at least 0.495 | 0.500 | 0.500 | 0.500 | bench `workload` |
-| Latency, last operand to first beat | at most 13 | 12 (10 for a lone last operand) | 12 | 12 | bench `latency` |
-| Synthesized cells, area | at most 6,419 um2 for the grade | 37,601, 6,127 um2 | 37,912 | 37,693, 6,160 um2 (47.7% with macros) | synthesis |
-| SLVT, LVT, RVT share | SLVT at most 35% | 0.8%, 2.3%, 96.9% of 44,869 cells | the same cells | 0.3%, 1.7%, 97.9% of 45,252 cells | own check `vt-mix`, T and V5's layout |
-| Hold buffers (after routing) | stated | 431 (3) | the same cells | 604 (27) | `make reports` |
-| Static IR drop | at most 2.5% per rail; grade 2.04% VDD, 2.08% VSS | 2.11% VDD, 2.14% VSS | 2.11% VDD, 2.14% VSS | 1.68% VDD, 1.70% VSS | sign-off, S and V5 (estimate) |
-| Left to the chip of 17.5 mV | stated | 2.7 mV VDD, 2.5 mV VSS | the same | 5.7 mV VDD, 5.6 mV VSS | sign-off, O and V5 |
-| Workload power (TT), energy per message | stated | 61.146 mW, 36.0 pJ | 61.146 mW | 71.695 mW, 35.8 pJ | sign-off, S and V5 |
-| Standard-cell area with spares | stated | 7,725.0 um2 | 7,725.0 um2 | 7,791.1 um2 | sign-off, S and V5 |
-| Signal wire | stated | 447,392 um | | 446,421 um | sign-off, S and V5 |
-| Mean `clk_core` arrival at port registers, SS / FF | grade within 10 / 5 ps of release 1.1 | 285.2 / 159.9 ps | unchanged tree | 293.2 / 160.2 ps | sign-off, V2 and V5 |
-| Mean `clk_cfg` arrival at port registers, SS / FF | grade within 10 / 5 ps of release 1.1 | 86.2 / 48.0 ps | unchanged tree | 90.4 / 52.2 ps | sign-off, V2 and V5 |
-| Clock skew, all registers / port registers, SS | stated | 22.5 / 10.8 ps | | 37.2 / 31.8 ps | sign-off, V2 and V5 |
-| Layers above M7 in the GDS | none | none | none | none | own check `gds-layers` |
-| Spare cells | about 1% of standard-cell area | 74 groups, 70.1 um2, 0.95% | 28 gates in use, 712 tied and open | 74 groups, 814 cells | own check `spare-cells` |
-| Footprint | release 1.1's ports, pins, pin order, outline | | unchanged | unchanged | sign-off `frozen`, V5 |
-| Revision B: cells added, removed, moved, resized | 0 | | 0, 0, 0, 0 | | sign-off `frozen`, S |
-| Revision B: M6, M7, V5, V6 | unchanged | | unchanged | | sign-off `frozen`, `gds-compare`, T |
-| Revision B: nets routed again | the patch's 56 | | 56 | | sign-off `frozen`, S |
+| Target | Limit | Release 1.1 (850 MHz) | Revision B (850 MHz) | Grade (1.0 GHz) | W (850 MHz) | Run |
+|---|---|---|---|---|---|---|
+| Clock `clk_core` | 1.176 ns, grade 1.0 ns | met | met | met | met | sign-off, S, V5 and X4 |
+| Clock `clk_cfg` | 5.0 ns, asynchronous | met in both modes | met in both modes | met in both modes | met in both modes | sign-off, S, V5 and X4 |
+| Setup at SS, `func` | release 1.1 and W at least 150 ps, grade at least 10 ps | +156.8 ps | +156.8 ps | +26.0 ps | +155.2 ps | sign-off, S, V5 and X4 |
+| Hold at FF, both modes | at least 5 ps | +7.6 ps | +7.9 ps | +8.5 ps | +6.7 ps | sign-off, S, V5 and X4 |
+| Messages per cycle, workload | at least 1.98 | 2.000 | 2.000 | 2.000 | 2.000 | bench `workload` |
+| Frames per cycle, workload | at least 0.495 | 0.500 | 0.500 | 0.500 | 0.500 | bench `workload` |
+| Latency, last operand to first beat | at most 13 | 12 (10 for a lone last operand) | 12 | 12 | 12 | bench `latency` |
+| Synthesized cells, area | at most 6,419 um2 for the grade | 37,601, 6,127 um2 | 37,912 | 37,693, 6,160 um2 (47.7% with macros) | 37,912, 6,144 um2 (48.1% with macros) | synthesis |
+| SLVT, LVT, RVT share | SLVT at most 35% | 0.8%, 2.3%, 96.9% of 44,869 cells | the same cells | 0.3%, 1.7%, 97.9% of 45,252 cells | 0.7%, 2.2%, 97.1% of 44,944 cells | own check `vt-mix`, T, V5's and X4's layout |
+| Hold buffers (after routing) | stated | 431 (3) | the same cells | 604 (27) | 482 (8) | `make reports` |
+| Static IR drop | at most 2.5% per rail; grade 2.04% VDD, 2.08% VSS; W 14.8 mV VDD, 15.0 mV VSS | 2.11% VDD, 2.14% VSS | 2.11% VDD, 2.14% VSS | 1.68% VDD, 1.70% VSS | 1.08% VDD, 1.63% VSS (7.55, 11.4 mV) | sign-off, S, V5 and X4 (estimate) |
+| Left to the chip of 17.5 mV | stated | 2.7 mV VDD, 2.5 mV VSS | the same | 5.7 mV VDD, 5.6 mV VSS | 9.9 mV VDD, 6.1 mV VSS | sign-off, O, V5 and X4 |
+| Workload power (TT), energy per message | stated | 61.146 mW, 36.0 pJ | 61.146 mW | 71.695 mW, 35.8 pJ | 61.465 mW, 36.2 pJ | sign-off, S, V5 and X4 |
+| Standard-cell area with spares | stated | 7,725.0 um2 | 7,725.0 um2 | 7,791.1 um2 | 7,758.7 um2 | sign-off, S, V5 and X4 |
+| Signal wire | stated | 447,392 um | | 446,421 um | 476,105 um | sign-off, S, V5 and X4 |
+| Mean `clk_core` arrival at port registers, SS / FF | grade within 10 / 5 ps of release 1.1 | 285.2 / 159.9 ps | unchanged tree | 293.2 / 160.2 ps | 256.4 / 140.3 ps (its own) | sign-off, V2, V5 and X4 |
+| Mean `clk_cfg` arrival at port registers, SS / FF | grade within 10 / 5 ps of release 1.1 | 86.2 / 48.0 ps | unchanged tree | 90.4 / 52.2 ps | 86.4 / 47.2 ps (its own) | sign-off, V2, V5 and X4 |
+| Clock skew, all registers / port registers, SS | stated | 22.5 / 10.8 ps | | 37.2 / 31.8 ps | 37.2 / 25.3 ps | sign-off, V2, V5 and X4 |
+| Layers above M7 in the GDS | none | none | none | none | none | own check `gds-layers` |
+| Spare cells | about 1% of standard-cell area | 74 groups, 70.1 um2, 0.95% | 28 gates in use, 712 tied and open | 74 groups, 814 cells | 74 groups, 814 cells, 0.95% | own check `spare-cells` |
+| Footprint | release 1.1's ports, pins, pin order, outline | | unchanged | unchanged | its own: 214.110 x 99.090 um, pins by edge (`make wide-floorplan-targets`) | sign-off `frozen`, V5; W's floorplan targets |
+| Revision B: cells added, removed, moved, resized | 0 | | 0, 0, 0, 0 |  | | sign-off `frozen`, S |
+| Revision B: M6, M7, V5, V6 | unchanged | | unchanged |  | | sign-off `frozen`, `gds-compare`, T |
+| Revision B: nets routed again | the patch's 56 | | 56 |  | | sign-off `frozen`, S |
 
 ## Hand-off
 
 `make handoff` (part of `make signoff`) builds these from revision B's layout
-into `build/handoff/` and checks them against it. The integration notes
+into `build/handoff/` and checks them against it; `make handoff-1g` and `make
+handoff-wide` build the same items from the grade's and W's layouts into
+`build/handoff_1g/` and `build/handoff_wide/`. The integration notes
 ([doc/integration.rst](doc/integration.rst)) describe each item.
 
 | Item | Files |
@@ -140,7 +163,7 @@ into `build/handoff/` and checks them against it. The integration notes
 
 | Item | State |
 |---|---|
-| Specification, interface note, review table | written; every review finding names its covering test or run, DR15 to DR19 for revision B |
+| Specification, interface note, review table | written; every review finding names its covering test or run, DR15 to DR19 for revision B, DR31 to DR34 for W |
 | RTL, all units at full size, `ASM_BUFFERS` = 3 | release 1.1: passes all 12 bench runs; coverage 100% of lines, 99.5% of branches; mutants 30 of 30 and 19 of 20 caught |
 | Revision B RTL, bench and model | patches in `eco/`; the patched copy passes all 12 bench runs, with the same coverage and mutant figures (run T) |
 | Murphi models | pass (9.0 and 9.5 million states); each broken rule fails |
@@ -149,17 +172,29 @@ into `build/handoff/` and checks them against it. The integration notes
 | Revision B layout | `make revb-eco`: 28 spare gates, 56 nets routed on M2 to M5, M6, M7, V5 and V6 unchanged, no cell added, removed, moved or resized |
 | Whole sign-off, release bars | SIGNOFF PASS for release 1.1 and revision B (runs T, V6 and W4), with no pending row |
 | Grade layout | `make grade-final`: synthesis to 1.0 ns, the released floorplan, the grade's grid and trees; `make grade-bumps-check` holds the bump file to its DEF |
+| W layout | `make wide-final`: synthesis of revision B's copy to 1.176 ns, W's floorplan, grid and spare grid, the shared flow; `make wide-check` holds its DEF (27a90396...cf6e12) and `make wide-bumps-check` its bump file; `make wide-floorplan-targets` passes W's own targets and fails on a macro moved 2 um |
+| W sign-off | run X4 (`--record`): SIGNOFF PASS, 29 checks, setup +155.2 ps at SS, hold +6.7 ps at FF, drop 7.55 mV VDD and 11.4 mV VSS; under the release bars: run X6, not finished |
 | Grade sign-off | runs V5 and W4: every check passes but the pending `bench` and `gatesim` item `reset_core` and the `coverage` and `mutants` checks that need it (SIGNOFF OPEN); faults 8 of 8 (runs V5b and W4) |
-| Project faults | 8 in `signoff/ade.toml`, the same 8 and an M6 jog in `signoff/ade_revb.toml`, and the same 8 in `signoff/ade_1g.toml`, each planted in what its configuration reads and caught |
-| Own checks | scan shift through 16 chains, four-state reset (RTL, synthesis, final), SLVT share, GDS layers, clock tree at SS and FF in both modes with the slew at register clock pins, a hold check in shift on every scan input at SS and FF (12,145 of 12,145 on each layout, runs W2), spare cells on all three layouts, the layer comparison of revision B, and the grade's clock arrival against release 1.1's |
+| Project faults | 8 in `signoff/ade.toml`, the same 8 and an M6 jog in `signoff/ade_revb.toml`, and the same 8 in `signoff/ade_1g.toml` and in `signoff/ade_wide.toml` (there with W's floorplan fault, `macro_off_row`), each planted in what its configuration reads and caught |
+| Own checks | scan shift through 16 chains, four-state reset (RTL, synthesis, final), SLVT share, GDS layers, clock tree at SS and FF in both modes with the slew at register clock pins, a hold check in shift on every scan input at SS and FF (12,145 of 12,145 on each layout, runs W2), spare cells on all four layouts, the layer comparison of revision B, and the grade's clock arrival against release 1.1's; W's pass in run X5 |
 | Shift mode in the project's own timing | the clock tree check, the scan hold check, the stage reports and the hand-off read the shift copies of the sequential libraries (`make shift-libs`, equal to sign-off's copies) and keep the mode's constants |
 | Reset probe at 1.0 GHz | `make reset-probe` (run W1): the probe's write is made inside the sweep at both clocks and its acknowledge misses the bound at 1.0 GHz with either stimulus; a fault of its own is caught at both clocks and passes with the probe taken out |
 | RTL freeze and outline | frozen at commit 32fbceb; die 127.98 x 165.78 um, set in `flow/config.mk` and held by the locked limits |
 | Testbench lock | the released testbench, reference model, memory and clock-gate models, revision B's bench patch and the grade's limits are locked; the project's copies equal them and sign-off's lock check passes for all three configurations |
-| Hand-off views | built by `make handoff` from revision B's layout and by `make handoff-1g` from the grade's, each checked against its layout; every port arc of both timing views within 1% or 0.5 ps of sign-off's timing (runs U, W3); the constraints of both modes refer to the clocks and registers of sign-off's effective constraints at SS, and the shift constraints read with the handed-off libraries time all 1,646 ports (runs W3); the grade's abstract equals revision B's in outline and signal pins |
+| Hand-off views | built by `make handoff` from revision B's layout and by `make handoff-1g` from the grade's, each checked against its layout; every port arc of both timing views within 1% or 0.5 ps of sign-off's timing (runs U, W3); the constraints of both modes refer to the clocks and registers of sign-off's effective constraints at SS, and the shift constraints read with the handed-off libraries time all 1,646 ports (runs W3); the grade's abstract equals revision B's in outline and signal pins; `make handoff-wide` builds and checks W's views (run X5) |
 
 Open or estimated:
 
+- W's floorplan departs from the plan in two places, measured in its record
+  (Where the units landed): the bank queues sit between the ingress and their
+  banks (banks 0 and 1 at x = 86 um, banks 2 and 3 at 115 um), not under
+  their own groups, and `reg_core` sits at the west (21.8, 44.9 um), not by
+  the allocator at the south centre. No unit is fenced; both met timing.
+- W's port registers lie a median of 9.8 um and at most 34.9 um (Manhattan)
+  from their pins, and 339 of 1,360 lie over the plan's 14 um.
+- W's clock reaches the ends of the 214 um die with 37.2 ps of skew and
+  25.3 ps over the port registers at SS (release 1.1: 22.5 and 10.8 ps); the
+  chip balances to W's own arrival figures.
 - The grade's sign-off is open on the locked bench's `reset_core` run, whose
   bound on a register acknowledge no stimulus within the interface note meets
   at 1.0 GHz; in a sweep of the period the released bench passes that run at
@@ -220,15 +255,18 @@ step. `build/` is the build folder.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command of CI: sign-off's lock, design, bench, coverage and mutants checks of release 1.1, lock, design and bench of revision B's patched copy, lock and design of the grade and its early sign-off run on its synthesized netlist, the flow through placement with its checks, equivalence of the placed netlist with the RTL, the early sign-off run on the placed design, the four-state reset checks and the reset probe |
+| `make ci` | The test command of CI: sign-off's lock, design, bench, coverage and mutants checks of release 1.1, lock, design and bench of revision B's patched copy, lock and design of the grade and its early sign-off run on its synthesized netlist, lock and design of W, the flow through placement with its checks, equivalence of the placed netlist with the RTL, the early sign-off run on the placed design, W's flow through placement with its floorplan targets and its early sign-off run, the four-state reset checks and the reset probe |
 | `make final` | Release 1.1: synthesis to the routed GDS, DEF and netlist in `build/final` |
 | `make revb-eco` | Revision B: the patched copy, its synthesis, and the metal-only change of `build/final` into `build/revb/final` |
+| `make wide-final` | Derivative W: synthesis of revision B's copy to 1.176 ns through the routed GDS in `build/wide/final` (`make wide-TARGET` runs any flow target for W, `make wide-file FILE=PATH` any file of its folder) |
+| `make wide-first-paths`, `make wide-file FILE=build/wide/flow/maps.png` | W's paths by class after the first global placement, and its density and congestion maps |
+| `make handoff-wide` | W's hand-off views in `build/handoff_wide` with their checks |
 | `make grade-final` | The 1.0 GHz grade: synthesis of revision B's copy to 1.0 ns through the routed GDS in `build/ade_1g/final` (`make grade-TARGET` runs any flow target for the grade) |
-| `make signoff` | All three layouts and the comparison of each DEF with its release run's, the whole sign-off run of each configuration (release 1.1 and revision B under the release bars, the grade without them while its pending rows stand), the reset probe, the own checks of each, the grade's clock arrival, the workload power by group and the hand-off views of revision B and of the grade with their checks |
+| `make signoff` | All four layouts and the comparison of each DEF with its release run's, the whole sign-off run of each configuration, two at a time on 7 cores each (release 1.1, revision B and W under the release bars, the grade without them while its pending rows stand), the reset probe, the own checks of each, the grade's clock arrival, the workload power by group and the hand-off views of revision B, the grade and W with their checks |
 | `make signoff-record` | A whole sign-off run of each configuration that writes its figures to `runs/signoff.csv` |
 | `make shift-libs`, `make scan-hold` | The shift copies of the kit's sequential libraries beside the platform, and the own check of a hold check on every scan input in shift |
 | `make reset-probe` | The `reset_core` probe of backdoor writes in the simulator at 850 MHz and 1.0 GHz, with its stimulus variants, its fault and a sweep of the period |
-| `make release-1.1-check`, `make revb-check`, `make grade-check` | Each layout's DEF against its release run's |
+| `make release-1.1-check`, `make revb-check`, `make grade-check`, `make wide-check` | Each layout's DEF against its release run's |
 | `make revb-drc-seeds`, `make revb-drc-windows` | Sign-off's drc on revision B with other seeds, and the windows of the patch that each clean run drew |
 | `make reports`, `make port-timing`, `make power-groups` | Timing and cell figures of each routed stage, hold buffers by kind, scan links by clock path, port slack from sign-off's parasitics, and workload power by group |
 | `make model` | The Murphi models of the frame protocol and the bank pipeline (not in CI) |
