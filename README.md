@@ -26,7 +26,9 @@ VSS, under its own target of release 1.1's 14.8 and 15.0 mV after three grids
 (runs X1 to X3). Its own checks and hand-off views pass (run X5). A
 clean-clone `make signoff` of all four configurations (run X6) is running;
 until its result is written here, W is signed off only without the release
-bars, whose seven release faults were planted by hand (run record, runs X).
+bars (run X4); of the seven faults planted only at a release, three (the
+layout ones) were planted by hand in copies of W's files and caught, and the
+four RTL and bench faults were not planted in W's configuration.
 
 
 **Release 1.4** changes no layout. Shift mode is now timed in the project's
