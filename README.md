@@ -182,7 +182,7 @@ handoff-wide` build the same items from the grade's and W's layouts into
 | Shift mode in the project's own timing | the clock tree check, the scan hold check, the stage reports and the hand-off read the shift copies of the sequential libraries (`make shift-libs`, equal to sign-off's copies) and keep the mode's constants |
 | Reset probe at 1.0 GHz | `make reset-probe` (run W1): the probe's write is made inside the sweep at both clocks and its acknowledge misses the bound at 1.0 GHz with either stimulus; a fault of its own is caught at both clocks and passes with the probe taken out |
 | RTL freeze and outline | frozen at commit 32fbceb; die 127.98 x 165.78 um, set in `flow/config.mk` and held by the locked limits |
-| Testbench lock | the released testbench, reference model, memory and clock-gate models, revision B's bench patch and the grade's limits are locked; the project's copies equal them and sign-off's lock check passes for all three configurations |
+| Testbench lock | the released testbench, reference model, memory and clock-gate models, revision B's bench patch, the grade's and W's limits are locked; the project's copies equal them and sign-off's lock check passes for all four configurations |
 | Hand-off views | built by `make handoff` from revision B's layout and by `make handoff-1g` from the grade's, each checked against its layout; every port arc of both timing views within 1% or 0.5 ps of sign-off's timing (runs U, W3); the constraints of both modes refer to the clocks and registers of sign-off's effective constraints at SS, and the shift constraints read with the handed-off libraries time all 1,646 ports (runs W3); the grade's abstract equals revision B's in outline and signal pins; `make handoff-wide` builds and checks W's views (run X5) |
 
 Open or estimated:
@@ -215,8 +215,9 @@ Open or estimated:
   clock edge in OpenSTA, because their `CLK` to `GCLK` fall arc carries the
   condition `(ENA) + (!ENA * SE)`. The project's own shift timing reads copies
   of the sequential libraries without it, as sign-off does, and every one of
-  the 12,145 scan inputs then has a hold check at SS and FF on all three
-  layouts, against 401 (413 on the grade) with the kit's files (runs W2). A
+  the 12,145 scan inputs then has a hold check at SS and FF on all four
+  layouts (runs W2, and X5 for W), against 401 (413 on the grade) with the
+  kit's files on the three earlier layouts (runs W2; not run on W). A
   chip that times the block's shift mode with the kit's files loses almost
   every scan link and, with the hand-off's shift constraints, 1,622 of 1,646
   ports (integration notes, Shift mode and the sequential libraries).
