@@ -451,6 +451,16 @@ Area is the die area. Each run has its record beside this file.
      - 0
      - 21,216
      - ``derivative_w.rst`` (Hand-off)
+   * - X6
+     - 3
+     - release 1.5, ``make signoff`` of all four configurations
+     - +156.8, +156.8, +26.0 and +155.2 (sign-off)
+     - 0
+     - +7.6, +7.9, +8.5 and +6.7 (sign-off)
+     - 0
+     - 0
+     - 21,217 and 21,216
+     - ``make_signoff_release.txt``
 
 Run E is the layout of commit c1c7119: the same flow as run D with the pad
 via on M7 and the header memories 72 nm from the operand memories. It failed
@@ -577,3 +587,18 @@ not planted). Run X5 is W's own checks, hand-off and power groups on run X4's
 output. Faults ``scan_chain_broken``, ``gds_m8_strap`` and ``macro_off_row``
 were also planted by hand in copies of W's files, and each check printed the
 configuration's expected failure.
+
+Run X6 is ``make signoff`` on a clean checkout of commit b3aeb86 (189 min 26
+s). At 22:26, while its first pair of sign-offs ran, the checkout was moved
+to commit a8d689c, which changes only the hand-off check (W's pin sides), its
+make setting, the hold buffer report and the tools' README; the hand-off,
+own-check and power-group steps ran with those files. The hand-off check of
+b3aeb86 held W's abstract to release 1.1's pin sides and would have failed
+it. The run rebuilt the four DEFs equal to their release runs' (W's
+27a90396...cf6e12 for the first time from a clean checkout), gave SIGNOFF
+PASS under the release bars for release 1.1 (30 checks), revision B (31) and
+W (30, faults 8 of 8, record 18 of 18 against run X4), SIGNOFF OPEN for the
+grade with only its pending rows open, and every other check passed: the
+reset probe, the own checks of the four layouts, the grade's clock arrival,
+the power groups and the three hand-offs. The four sign-offs ran two at a
+time on 7 cores each.

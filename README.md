@@ -23,12 +23,19 @@ constraints; its configuration is `signoff/ade_wide.toml`, its flow settings
 sign-off (run X4, with `--record`) gave SIGNOFF PASS with setup +155.2 ps at
 SS and hold +6.7 ps at FF, and a static drop of 7.55 mV on VDD and 11.4 mV on
 VSS, under its own target of release 1.1's 14.8 and 15.0 mV after three grids
-(runs X1 to X3). Its own checks and hand-off views pass (run X5). A
-clean-clone `make signoff` of all four configurations (run X6) is running;
-until its result is written here, W is signed off only without the release
-bars (run X4); of the seven faults planted only at a release, three (the
-layout ones) were planted by hand in copies of W's files and caught, and the
-four RTL and bench faults were not planted in W's configuration.
+(runs X1 to X3). `make signoff` on a clean checkout of commit b3aeb86,
+moved to commit a8d689c while its first pair of sign-offs ran (run X6, 189 min 26 s,
+`runs/make_signoff_release.txt`), rebuilt all four DEFs equal to their
+release runs' byte for byte (485af0d5...f379247, 28f81769...92f6be,
+3a7f5d95...1c49ee, and W's 27a90396...cf6e12), gave SIGNOFF PASS under the
+release bars for release 1.1 (30 checks), revision B (31) and W (30, faults 8
+of 8 and the record among them), with nothing pending, and SIGNOFF OPEN for
+the grade (27 checks passed, open only its pending rows). The reset probe,
+every own check of the four layouts, the grade's clock arrival, the power
+groups and the three hand-offs passed. The sign-offs ran two at a time on 7
+cores each. Commit a8d689c changes only the hand-off check (W's pin sides),
+the hold buffer report and the tools' README against b3aeb86; later commits
+change documents and run records only.
 
 
 **Release 1.4** changes no layout. Shift mode is now timed in the project's
@@ -172,10 +179,10 @@ handoff-wide` build the same items from the grade's and W's layouts into
 | Flow to routed GDS on M2 to M7 | no overflow, no router violations, timing met at both corners in both modes |
 | Release 1.1 layout | `make final` builds it again equal to the release run's DEF (`make release-1.1-check`) |
 | Revision B layout | `make revb-eco`: 28 spare gates, 56 nets routed on M2 to M5, M6, M7, V5 and V6 unchanged, no cell added, removed, moved or resized |
-| Whole sign-off, release bars | SIGNOFF PASS for release 1.1 and revision B (runs T, V6 and W4), with no pending row |
+| Whole sign-off, release bars | SIGNOFF PASS for release 1.1 and revision B (runs T, V6, W4 and X6) and for W (run X6), with no pending row |
 | Grade layout | `make grade-final`: synthesis to 1.0 ns, the released floorplan, the grade's grid and trees; `make grade-bumps-check` holds the bump file to its DEF |
 | W layout | `make wide-final`: synthesis of revision B's copy to 1.176 ns, W's floorplan, grid and spare grid, the shared flow; `make wide-check` holds its DEF (27a90396...cf6e12) and `make wide-bumps-check` its bump file; `make wide-floorplan-targets` passes W's own targets and fails on a macro moved 2 um |
-| W sign-off | run X4 (`--record`): SIGNOFF PASS, 29 checks, setup +155.2 ps at SS, hold +6.7 ps at FF, drop 7.55 mV VDD and 11.4 mV VSS; under the release bars: run X6, not finished |
+| W sign-off | run X4 (`--record`): SIGNOFF PASS, 29 checks, setup +155.2 ps at SS, hold +6.7 ps at FF, drop 7.55 mV VDD and 11.4 mV VSS; under the release bars, SIGNOFF PASS with 30 checks and faults 8 of 8 (run X6) |
 | Grade sign-off | runs V5 and W4: every check passes but the pending `bench` and `gatesim` item `reset_core` and the `coverage` and `mutants` checks that need it (SIGNOFF OPEN); faults 8 of 8 (runs V5b and W4) |
 | Project faults | 8 in `signoff/ade.toml`, the same 8 and an M6 jog in `signoff/ade_revb.toml`, and the same 8 in `signoff/ade_1g.toml` and in `signoff/ade_wide.toml` (there with W's floorplan fault, `macro_off_row`), each planted in what its configuration reads and caught |
 | Own checks | scan shift through 16 chains, four-state reset (RTL, synthesis, final), SLVT share, GDS layers, clock tree at SS and FF in both modes with the slew at register clock pins, a hold check in shift on every scan input at SS and FF (12,145 of 12,145 on each layout, runs W2), spare cells on all four layouts, the layer comparison of revision B, and the grade's clock arrival against release 1.1's; W's pass in run X5 |
