@@ -17,9 +17,15 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
-# The SRAM macros have one typical Liberty view at every corner, so their delays take 10% each way.
-set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram_256x64 */fakeregfile_64x64}]
-set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram_256x64 */fakeregfile_64x64}]
+# The memory macros have one typical Liberty view at every corner, so their delays take 10% each way.
+# They are found by the memory group of their Liberty view, so that every memory master read gets
+# the derate, whatever its name, and none is left at the 5% of the logic.
+set memory_masters [get_lib_cells -quiet -filter "is_memory==1" */*]
+if {[llength $memory_masters] == 0} {
+    error "no memory master among the Liberty views read"
+}
+set_timing_derate -early 0.90 -cell_delay $memory_masters
+set_timing_derate -late 1.10 -cell_delay $memory_masters
 
 # DRIVERS AND LOADS
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]

@@ -169,7 +169,12 @@ proc ties_only_spares {inst} {
     return [expr {$loads > 0}]
 }
 
-set memory_masters {fakeram_256x64 fakeregfile_64x64}
+# The memory masters are those whose Liberty view has a memory group, found by query
+# among the views read, so that a new memory is counted without a name list.
+set memory_masters [lmap cell [get_lib_cells -quiet -filter "is_memory==1" */*] {get_name $cell}]
+if {[llength $memory_masters] == 0} {
+    fail "cannot run: no memory master among the Liberty views read"
+}
 set physical_cells {TAPCELL* FILLER* DECAP*}
 set register_cells {SDF* DFF* DHL* DLL* ASYNC_DFF*}
 set buffer_cells {BUF* HB*}
