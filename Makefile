@@ -240,6 +240,7 @@ include checks/checks.mk
 include flow/revb.mk
 include flow/grade.mk
 include flow/wide.mk
+include flow/mem.mk
 include flow/handoff.mk
 
 # SIGN-OFF
