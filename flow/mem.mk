@@ -140,3 +140,7 @@ handoff-mem:
 	$(MAKE) handoff HANDOFF_DIR=$(MEM_HANDOFF_DIR) HANDOFF_FINAL_DIR=$(MEM_FINAL_DIR) \
 		HANDOFF_SIGNOFF_PARASITICS=$(SIGNOFF_DIR)/ade_mem/parasitics HANDOFF_SIGNOFF_TIMING=$(SIGNOFF_DIR)/ade_mem/timing
 	$(MAKE) abstract-compare HANDOFF_DIR=$(MEM_HANDOFF_DIR)
+
+.PHONY: four-state-rtl-mem
+four-state-rtl-mem: mem-sources
+	$(MAKE) four-state-rtl RTL="$(MEM_RTL)"
