@@ -18,11 +18,11 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
 # The memory macros have one typical Liberty view at every corner, so their delays take 10% each way.
-# They are found by the memory group of their Liberty view, so that every memory master read gets
-# the derate, whatever its name, and none is left at the 5% of the logic.
-set memory_masters [get_lib_cells -quiet -filter "is_memory==1" */*]
+# Their masters are found from the memory instances of the design, so that every memory gets the
+# derate whatever its name, and no name pattern can match nothing.
+set memory_masters [get_lib_cells -of_objects [get_cells -hierarchical -filter "is_memory==1"]]
 if {[llength $memory_masters] == 0} {
-    error "no memory master among the Liberty views read"
+    error "no memory instance in the design"
 }
 set_timing_derate -early 0.90 -cell_delay $memory_masters
 set_timing_derate -late 1.10 -cell_delay $memory_masters
