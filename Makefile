@@ -373,12 +373,7 @@ clean-flow:
 # PATHS AFTER THE FIRST GLOBAL PLACEMENT
 .PHONY: first-paths
 first-paths: $(RESULTS)/3_place.odb flow/report_paths.tcl
-	$(call logged,env \
-		PATHS_LIBS="$(call orfs_value,SLOW_LIB_FILES)" \
-		PATHS_DB=$(RESULTS)/3_3_place_gp.odb \
-		PATHS_SDC=$(RESULTS)/1_2_yosys.sdc \
-		PATHS_SET_RC="$(call orfs_value,SET_RC_TCL)" \
-		$(LAYPNR) -exit -no_splash flow/report_paths.tcl,$(FLOW_DIR)/reports/first_paths.txt)
+	$(run_first_paths)
 	@grep -E '^(ends_under_zero|unit|worst|class|wns|tns)' $(FLOW_DIR)/reports/first_paths.txt
 
 # DENSITY AND CONGESTION MAPS

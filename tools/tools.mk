@@ -188,6 +188,16 @@ define run_timing_report
 	@grep -E '^(wns|tns|worst slack|vt_)' $(2)
 endef
 
+# PATHS AFTER THE FIRST GLOBAL PLACEMENT
+define run_first_paths
+	$(call logged,env \
+		PATHS_LIBS="$(call orfs_value,SLOW_LIB_FILES)" \
+		PATHS_DB=$(RESULTS)/3_3_place_gp.odb \
+		PATHS_SDC=$(RESULTS)/1_2_yosys.sdc \
+		PATHS_SET_RC="$(call orfs_value,SET_RC_TCL)" \
+		$(LAYPNR) -exit -no_splash flow/report_paths.tcl,$(FLOW_DIR)/reports/first_paths.txt)
+endef
+
 # EQUIVALENCE
 # The checker refuses paths through links and inputs in its own folder, so it runs in
 # the resolved folder with every input one level below. The reference has no scan
