@@ -36,6 +36,33 @@ foreach path [lrange $worst 0 19] {
     set start [get_full_name [get_property $path startpoint]]
     puts [format "worst %2d %7.1f ps %s <- %s (%s)" $rank [get_property $path slack] $end $start [unit $end]]
 }
+# OPERAND MACROS
+# A bank's operand memory is one macro or two halves. Of two halves, the one whose
+# centre lies nearer the die's vertical centre line is the inner one. A single macro,
+# or two halves at the same distance, is reported unsplit.
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set centre_x [expr {([$die xMin] + [$die xMax]) / 2.0}]
+set halves [dict create]
+foreach inst [$block getInsts] {
+    set name [string map {\\ {}} [$inst getName]]
+    if {[[$inst getMaster] isBlock] && [regexp {^(.*u_operand_ram)\.u_macro(_lo|_hi)?$} $name -> memory]} {
+        set box [$inst getBBox]
+        dict lappend halves $memory [list $name [expr {abs(([$box xMin] + [$box xMax]) / 2.0 - $centre_x)}]]
+    }
+}
+set operand_side [dict create]
+dict for {memory macros} $halves {
+    set macros [lsort -real -index 1 $macros]
+    set sides [lrepeat [llength $macros] ""]
+    if {[llength $macros] == 2 && [lindex $macros 0 1] < [lindex $macros 1 1]} {
+        set sides {_inner _outer}
+    }
+    foreach macro $macros side $sides {
+        dict set operand_side [lindex $macro 0] $side
+    }
+}
+
 # WORST END OF EACH PATH CLASS
 # Each end is classed by the units of its worst path's start and end, so a class shows
 # its worst end whose own worst path belongs to it.
@@ -52,7 +79,16 @@ proc part {name} {
     if {[regexp {u_allocator\.} $name]} { return allocator }
     return other
 }
+# Paths into and out of the operand macros are judged first, as the unit classes
+# would otherwise take them.
 proc path_class {start end} {
+    if {[regexp {^(.*)/(addr_in|ce_in|we_in|wd_in)(\[\d+\])?$} $end -> macro]
+        && [dict exists $::operand_side $macro]} {
+        return into_operand[dict get $::operand_side $macro]
+    }
+    if {[regexp {^(.*)/[^/]+$} $start -> macro] && [dict exists $::operand_side $macro]} {
+        return from_operand[dict get $::operand_side $macro]
+    }
     set from [part $start]
     set to [part $end]
     if {$from eq "register_port" || $to eq "register_port"} { return register_port }
@@ -63,14 +99,34 @@ proc path_class {start end} {
     if {$from eq "port" && $to eq "dispatch_pin"} { return port_to_pin }
     return "other:${from}_to_$to"
 }
+proc keep_worst {class path} {
+    set slack [get_property $path slack]
+    if {![dict exists $::class_worst $class] || $slack < [lindex [dict get $::class_worst $class] 0]} {
+        dict set ::class_worst $class [list $slack [get_full_name [get_property $path endpoint]] \
+            [get_full_name [get_property $path startpoint]]]
+    }
+}
 set class_worst [dict create]
 foreach path [find_timing_paths -path_delay max -group_path_count 1000000 -endpoint_path_count 1 -sort_by_slack] {
-    set end [get_full_name [get_property $path endpoint]]
     set start [get_full_name [get_property $path startpoint]]
-    set class [path_class $start $end]
-    set slack [get_property $path slack]
-    if {![dict exists $class_worst $class] || $slack < [lindex [dict get $class_worst $class] 0]} {
-        dict set class_worst $class [list $slack $end $start]
+    set end [get_full_name [get_property $path endpoint]]
+    keep_worst [path_class $start $end] $path
+}
+
+# The ends that take the read data have worse paths from other logic, so classing by
+# each end's worst path can leave the classes from the operand memory empty. They hold
+# instead the worst path that starts at a macro of their side, even when that end's
+# own worst path falls in another class.
+set sources [dict create]
+foreach cell [get_cells -quiet -hierarchical *u_operand_ram.u_macro*] {
+    set name [get_full_name $cell]
+    if {[dict exists $operand_side $name]} {
+        dict lappend sources from_operand[dict get $operand_side $name] $cell
+    }
+}
+dict for {class cells} $sources {
+    foreach path [find_timing_paths -path_delay max -from $cells -group_path_count 1 -endpoint_path_count 1 -sort_by_slack] {
+        keep_worst $class $path
     }
 }
 # The named classes, then the worst of the ends in no named class
