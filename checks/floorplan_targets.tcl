@@ -22,13 +22,13 @@ while {[gets $config line] >= 0} {
     }
 }
 close $config
-# Release 1.1's outline, spine and pin sides, or derivative W's strip, macro row and
-# pin edges
+# Release 1.1's outline, spine and pin sides, derivative W's strip, macro row and pin
+# edges, or derivative M's split operand memories in release 1.1's outline and pins
 set targets release
 if {[dict exists $settings FLOORPLAN_TARGETS]} {
     set targets [dict get $settings FLOORPLAN_TARGETS]
 }
-if {$targets ni {release wide}} {
+if {$targets ni {release wide mem}} {
     puts "FAIL floorplan_targets: no targets named $targets"
     exit 1
 }
@@ -74,12 +74,19 @@ check aspect {
     list [expr {abs($ratio - 1.3) <= 0.01 ? "ok" : "miss"}] [format "core height over width %.3f (target 1.3)" $ratio]
 }
 } else {
-# W's strip: 214.110 by 99.090 um, 1.08 um margins, 359 rows of 3,925 sites
+# W's strip: 214.110 by 99.090 um, 1.08 um margins, 359 rows of 3,925 sites.
+# M keeps release 1.1's outline: 127.980 by 165.780 um, 1.08 um margins, 606 rows of
+# 2,330 sites.
+if {$targets eq "wide"} {
+    lassign {214.110 99.090 359 3925} die_width die_height row_count site_count
+} else {
+    lassign {127.980 165.780 606 2330} die_width die_height row_count site_count
+}
 check outline {
     set wrong {}
     set width [um [$die dx]]
     set height [um [$die dy]]
-    if {abs($width - 214.110) > 0.0005 || abs($height - 99.090) > 0.0005} {
+    if {abs($width - $die_width) > 0.0005 || abs($height - $die_height) > 0.0005} {
         lappend wrong [format "die %.3f x %.3f um" $width $height]
     }
     foreach edge {xMin yMin} {
@@ -95,7 +102,7 @@ check outline {
     set site [[lindex [$block getRows] 0] getSite]
     set sites [expr {[$core dx] / [$site getWidth]}]
     set rows [expr {[$core dy] / [$site getHeight]}]
-    if {$sites != 3925 || $rows != 359} {
+    if {$sites != $site_count || $rows != $row_count} {
         lappend wrong "core of $rows rows and $sites sites"
     }
     list [expr {[llength $wrong] ? "miss" : "ok"}] \
@@ -104,11 +111,30 @@ check outline {
 }
 
 # MACROS
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock] && [regexp {g_bank\W*([0-3])\W.*u_(header|operand)_ram} [$inst getName] -> bank kind]} {
-        set macro($bank,$kind) $inst
+# M's operand memory of each bank is two halves, an outer and an inner one, which
+# mem_plan.tcl maps to the low and high halves of the RTL.
+set flow_dir [file join [file dirname [file normalize [info script]]] .. flow]
+if {$targets eq "mem"} {
+    source [file join $flow_dir mem_plan.tcl]
+    dict for {kind half} $mem_plan::half_of_kind {
+        set kind_of_half($half) $kind
     }
 }
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    if {$targets ne "mem"} {
+        if {[regexp {g_bank\W*([0-3])\W.*u_(header|operand)_ram} [$inst getName] -> bank kind]} {
+            set macro($bank,$kind) $inst
+        }
+    } elseif {[regexp {g_bank\W*([0-3])\W.*u_operand_ram\W+u_macro_(lo|hi)$} [$inst getName] -> bank half]} {
+        set macro($bank,$kind_of_half($half)) $inst
+    } elseif {[regexp {g_bank\W*([0-3])\W.*u_header_ram\W} [$inst getName] -> bank]} {
+        set macro($bank,header) $inst
+    }
+}
+set macro_count [expr {$targets eq "mem" ? 12 : 8}]
 set center_x [expr {([$core xMin] + [$core xMax]) / 2}]
 set halo_x [expr {round([dict get $settings MACRO_ROWS_HALO_X] * $dbu)}]
 set halo_y [expr {round([dict get $settings MACRO_ROWS_HALO_Y] * $dbu)}]
@@ -121,7 +147,12 @@ check macros {
         }
     }
     set found [llength [array names macro]]
-    list [expr {$count == 8 && $found == 8 ? "ok" : "miss"}] "$found of 8 bank macros found, $count macros in all"
+    list [expr {$count == $macro_count && $found == $macro_count ? "ok" : "miss"}] \
+        "$found of $macro_count bank macros found, $count macros in all"
+}
+
+proc master_size {inst} {
+    return [list [um [[$inst getMaster] getWidth]] [um [[$inst getMaster] getHeight]]]
 }
 
 if {$targets eq "release"} {
@@ -185,13 +216,10 @@ check macro_position {
         [expr {[llength $wrong] ? [join $wrong ", "] : [format "two back-to-back pairs on the center line, on the core edges, %.1f um channel between them" $channel]}]
 }
 
-} else {
+} elseif {$targets eq "wide"} {
 # W's macro row: the places of the floorplan table, flush with the north core edge,
 # banks 0 to 3 from west to east, headers in MY west of their operand macros in R0.
-source [file join [file dirname [file normalize [info script]]] .. flow wide_plan.tcl]
-proc master_size {inst} {
-    return [list [um [[$inst getMaster] getWidth]] [um [[$inst getMaster] getHeight]]]
-}
+source [file join $flow_dir wide_plan.tcl]
 
 check macro_orientation {
     set wrong {}
@@ -239,6 +267,107 @@ check macro_row {
     }
     list [expr {[llength $wrong] ? "miss" : "ok"}] \
         [expr {[llength $wrong] ? [join $wrong ", "] : [format "eight macros at their places along the north edge, %.1f um centre gap, channels %s um" $gap [join $channels ", "]]}]
+}
+
+} else {
+# M's macros: the places and orientations of its floorplan table, each operand half
+# a 256x32 macro, and the pin channel between the inner halves of each pair kept at
+# its width and free of cells.
+proc macro_label {key} {
+    lassign [split $key ,] bank kind
+    return [expr {$kind eq "header" ? "bank $bank header" : "bank $bank $kind half"}]
+}
+
+check macro_places {
+    set wrong {}
+    set slack [expr {round(0.5 * $dbu)}]
+    set places [mem_plan::macro_places [um [$core xMin]] [um [$core yMin]] [um [$core xMax]] [um [$core yMax]] \
+        [dict create header [master_size $macro(0,header)] half [master_size $macro(0,inner)]]]
+    foreach bank {0 1 2 3} {
+        foreach kind {outer inner header} {
+            if {![info exists macro($bank,$kind)]} {
+                lappend wrong "[macro_label $bank,$kind] missing"
+                continue
+            }
+            set inst $macro($bank,$kind)
+            set box [$inst getBBox]
+            lassign [dict get $places $bank,$kind] x y orientation
+            set dx [expr {[$box xMin] - round($x * $dbu)}]
+            set dy [expr {[$box yMin] - round($y * $dbu)}]
+            if {abs($dx) > $slack || abs($dy) > $slack} {
+                lappend wrong [format "%s is %.2f um off its place" [macro_label $bank,$kind] \
+                    [um [expr {sqrt(double($dx) * $dx + double($dy) * $dy)}]]]
+            }
+            if {[$inst getOrient] ne $orientation} {
+                lappend wrong "[macro_label $bank,$kind] is [$inst getOrient], not $orientation"
+            }
+            if {$kind ne "header" && [[$inst getMaster] getName] ne "fakeram7_256x32"} {
+                lappend wrong "[macro_label $bank,$kind] is a [[$inst getMaster] getName]"
+            }
+        }
+    }
+    set spine_west [um [[$macro(0,outer) getBBox] xMin]]
+    set spine_east [um [[$macro(1,outer) getBBox] xMax]]
+    list [expr {[llength $wrong] ? "miss" : "ok"}] \
+        [expr {[llength $wrong] ? [join $wrong ", "] \
+            : [format "12 macros at their places and orientations, operand halves along the north and south core edges from %.3f to %.3f um, header macros back to back on the centre line" $spine_west $spine_east]}]
+}
+
+check pin_channel {
+    set wrong {}
+    set least [mem_plan::channel_width]
+    set channels {}
+    set widths {}
+    foreach west {0 2} east {1 3} {
+        set west_box [$macro($west,inner) getBBox]
+        set east_box [$macro($east,inner) getBBox]
+        set width [um [expr {[$east_box xMin] - [$west_box xMax]}]]
+        lappend widths [format %.3f $width]
+        if {$width < $least} {
+            lappend wrong [format "the channel of banks %d and %d is %.3f um wide, under %.3f um" $west $east $width $least]
+        }
+        lappend channels [list "banks $west and $east" [$west_box xMax] [expr {max([$west_box yMin], [$east_box yMin])}] \
+            [$east_box xMin] [expr {min([$west_box yMax], [$east_box yMax])}]]
+    }
+
+    # Cells in either channel
+    foreach channel $channels {
+        set cells($channel) {}
+    }
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} {
+            continue
+        }
+        set box [$inst getBBox]
+        foreach channel $channels {
+            lassign $channel pair x_min y_min x_max y_max
+            if {[$box xMin] < $x_max && $x_min < [$box xMax] && [$box yMin] < $y_max && $y_min < [$box yMax]} {
+                lappend cells($channel) [$inst getName]
+            }
+        }
+    }
+    # Well taps are let stand. The rows that the macro halos leave in the channel end in
+    # fixed endcaps, which have no signal pins and take none of the channel's tracks.
+    set tap_counts {}
+    foreach channel $channels {
+        set taps 0
+        set others {}
+        foreach name $cells($channel) {
+            if {[[[$block findInst $name] getMaster] getType] eq "CORE_WELLTAP"} {
+                incr taps
+            } else {
+                lappend others $name
+            }
+        }
+        lappend tap_counts $taps
+        if {[llength $others]} {
+            lappend wrong "[llength $others] cells in the channel of [lindex $channel 0], first [lindex $others 0]"
+        }
+    }
+    list [expr {[llength $wrong] ? "miss" : "ok"}] \
+        [expr {[llength $wrong] ? [join $wrong ", "] \
+            : [format "channels of banks 0 and 1 and of banks 2 and 3 %s um wide (at least %.3f um), no cell in either beside %s well taps" \
+                [join $widths " and "] $least [join $tap_counts " and "]]}]
 }
 
 }
@@ -364,7 +493,8 @@ proc pin_side_misses {names edge layers} {
     return $wrong
 }
 
-if {$targets eq "release"} {
+# Release 1.1's pin sides, which M keeps
+if {$targets in {release mem}} {
 check message_pins {
     set wrong {}
     set ports(0) [ports_matching msg0_*]
@@ -526,6 +656,131 @@ check east_pins {
         [expr {[llength $east] ? "[llength $east] pins on the east edge, first [lindex $east 0]" : "no pin on the east edge"}]
 }
 
+}
+
+if {$targets eq "mem"} {
+# M's pins: every signal pin as in release 1.1's pin table, and each north and south
+# pin clear of the operand halves on its edge by at least the macro halo. M's spine
+# is wider than release 1.1's, so the pins next to it stand nearer to the outer halves.
+proc pin_shape {layer x_min y_min x_max y_max} {
+    return [format "on %s at %.3f %.3f of %.3f x %.3f um" $layer [um [expr {($x_min + $x_max) / 2.0}]] \
+        [um [expr {($y_min + $y_max) / 2.0}]] [um [expr {$x_max - $x_min}]] [um [expr {$y_max - $y_min}]]]
+}
+
+check pin_places {
+    set table [open [file join $flow_dir pins_release_1_1.tsv]]
+    set expected [dict create]
+    while {[gets $table line] >= 0} {
+        if {[string match {#*} $line] || [string trim $line] eq ""} {
+            continue
+        }
+        set fields [split $line \t]
+        if {[llength $fields] != 6} {
+            close $table
+            error "pin table line of [llength $fields] fields: $line"
+        }
+        dict set expected [lindex $fields 0] [lrange $fields 1 end]
+    }
+    close $table
+
+    set wrong {}
+    set compared 0
+    foreach term [$block getBTerms] {
+        if {[$term getSigType] in {POWER GROUND}} {
+            continue
+        }
+        set name [$term getName]
+        if {![dict exists $expected $name]} {
+            lappend wrong "$name is not in the table"
+            continue
+        }
+        lassign [dict get $expected $name] layer x y width height
+        dict unset expected $name
+        incr compared
+        set boxes {}
+        foreach bpin [$term getBPins] {
+            lappend boxes {*}[$bpin getBoxes]
+        }
+        if {[llength $boxes] != 1} {
+            lappend wrong "$name has [llength $boxes] shapes"
+            continue
+        }
+        set box [lindex $boxes 0]
+        set shape [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        set target [list $layer [expr {round(($x - $width / 2) * $dbu)}] [expr {round(($y - $height / 2) * $dbu)}] \
+            [expr {round(($x + $width / 2) * $dbu)}] [expr {round(($y + $height / 2) * $dbu)}]]
+        set off [expr {[lindex $shape 0] ne $layer}]
+        foreach actual [lrange $shape 1 end] wanted [lrange $target 1 end] {
+            if {abs($actual - $wanted) > 1} {
+                set off 1
+            }
+        }
+        if {$off} {
+            lappend wrong "$name [pin_shape {*}$shape], not [pin_shape {*}$target]"
+        }
+    }
+    foreach name [dict keys $expected] {
+        lappend wrong "$name missing"
+    }
+    list [expr {[llength $wrong] ? "miss" : "ok"}] \
+        [expr {[llength $wrong] ? "[llength $wrong] misses in $compared pins compared, first [join [lrange $wrong 0 2] {, }]" \
+            : "$compared signal pins compared with release 1.1's pin table, each on its layer, at its place and of its shape, none missing or extra"}]
+}
+
+check pin_clearance {
+    set clearances {}
+    foreach term [$block getBTerms] {
+        if {[$term getSigType] in {POWER GROUND}} {
+            continue
+        }
+        set place [pin_place [$term getName]]
+        if {![llength $place]} {
+            continue
+        }
+        switch [edge_of {*}[lrange $place 0 1]] {
+            north { set banks {0 1} }
+            south { set banks {2 3} }
+            default { continue }
+        }
+        set pin [lindex [[lindex [$term getBPins] 0] getBoxes] 0]
+        set nearest {}
+        foreach bank $banks {
+            foreach kind {outer inner} {
+                set box [$macro($bank,$kind) getBBox]
+                set gap [expr {max([$pin xMin] - [$box xMax], [$box xMin] - [$pin xMax])}]
+                if {![llength $nearest] || $gap < [lindex $nearest 0]} {
+                    set nearest [list $gap [$term getName] [macro_label $bank,$kind]]
+                }
+            }
+        }
+        lappend clearances $nearest
+    }
+    if {![llength $clearances]} {
+        error "no pin on the north or south edge"
+    }
+
+    # Pins within 10 um of a half are listed.
+    set wrong {}
+    set closest {}
+    foreach entry [lsort -integer -index 0 $clearances] {
+        lassign $entry gap name label
+        if {$gap < 0} {
+            lappend wrong [format "%s lies over %s, %.3f um inside its edge" $name $label [um [expr {-$gap}]]]
+        } elseif {$gap < $halo_x} {
+            lappend wrong [format "%s is %.3f um from %s, inside its %.2f um halo" $name [um $gap] $label [um $halo_x]]
+        }
+        if {$gap < 10 * $dbu} {
+            puts [format "note pin_clearance: %s %.3f um from %s" $name [um $gap] $label]
+        }
+        if {[llength $closest] < 4} {
+            lappend closest [format "%s %.3f um" $name [um $gap]]
+        }
+    }
+    list [expr {[llength $wrong] ? "miss" : "ok"}] \
+        [expr {[llength $wrong] ? "[llength $wrong] pins too close, first [join [lrange $wrong 0 2] {, }]" \
+            : [format "%d north and south pins at least the %.2f um halo from the operand halves on their edge, nearest %s" \
+                [llength $clearances] [um $halo_x] [join $closest ", "]]}]
+}
 }
 
 # SCAN
