@@ -82,7 +82,13 @@ export SCAN_RESTITCH_TCL = $(DESIGN_DIR)/scan_restitch.tcl
 # of hold, and their inputs have over 400 ps of setup at the slow corner. Their
 # clock is taken from the net of the tree that comes nearest to 60 ps before their
 # registers at the slow corner.
-export SRAM_CLOCK_ADVANCE = fakeregfile_64x64 60
+export SRAM_CLOCK_ADVANCE = fakeregfile_64x64 60 fakeram7_256x32 20
+# The operand halves are clocked about 20 ps before their registers, as release 1.1's
+# operand macros came out of the tree (1 to 20 ps before). Clocked after them, the
+# halves' inputs took three to five hold buffers each, 130 to 240 ps at the slow corner.
+# The inner half faces the pin channel, which has no rows for its buffer, so it hangs
+# on the buffer of the outer half beside it.
+export SRAM_CLOCK_SIBLINGS = u_macro_hi u_macro_lo
 # From the tree on, setup is repaired towards the closure target at the slow
 # corner. Routing gains setup over the estimates, so the repairs on estimated wires
 # aim lower than the post-route one.

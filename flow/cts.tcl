@@ -47,10 +47,23 @@ proc late_arrival {pin} {
 # hung on the net, on the way from the root to the nearest leaf buffer, at which
 # the macro's edge comes closest to that of the leaf's registers at the slow corner.
 set ::sram_clock_advance [dict create {*}$::env(SRAM_CLOCK_ADVANCE)]
+# A macro whose name ends in the first suffix of a pair in SRAM_CLOCK_SIBLINGS shares
+# the buffer of its sibling with the second suffix. Its pins can face a channel
+# without rows, where a buffer of its own would be legalized far away.
+set siblings {}
+if {[info exists ::env(SRAM_CLOCK_SIBLINGS)]} {
+    set siblings $::env(SRAM_CLOCK_SIBLINGS)
+}
 set pins_by_macro [dict create]
 foreach entry $::sram_clock_pins {
     lassign $entry inst_name pin_name net_name
-    dict lappend pins_by_macro $inst_name [list $pin_name $net_name]
+    set owner $inst_name
+    foreach {follower leader} $siblings {
+        if {[string match *$follower $inst_name]} {
+            set owner [string range $inst_name 0 end-[string length $follower]]$leader
+        }
+    }
+    dict lappend pins_by_macro $owner [list $pin_name $net_name $inst_name]
 }
 estimate_parasitics -placement
 set index 0
@@ -98,7 +111,7 @@ dict for {inst_name pins} $pins_by_macro {
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_R] "sram_clock_buffer_$index"]
     [$buffer findITerm Y] connect $clock_net
     foreach pin $pins {
-        [$macro findITerm [lindex $pin 0]] connect $clock_net
+        [[$block findInst [lindex $pin 2]] findITerm [lindex $pin 0]] connect $clock_net
     }
 
     # The pins face the logic, so the buffer goes just outside the macro's halo on that side.

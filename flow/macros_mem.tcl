@@ -18,7 +18,7 @@ foreach inst [$block getInsts] {
         continue
     }
     if {![regexp {g_bank\W*([0-3])\W.*u_(header|operand)_ram\.u_macro(_lo|_hi)?$} [string map {\\ {}} [$inst getName]] -> bank kind half]} {
-        utl::error FLW 930 "Macro [$inst getName] belongs to no bank."
+        utl::error FLW 2020 "Macro [$inst getName] belongs to no bank."
     }
     if {$kind eq "header"} {
         set key $bank,header
@@ -27,10 +27,10 @@ foreach inst [$block getInsts] {
     } elseif {$half eq "_hi"} {
         set key $bank,[expr {[dict get $mem_plan::half_of_kind inner] eq "hi" ? "inner" : "outer"}]
     } else {
-        utl::error FLW 931 "Operand macro [$inst getName] is not a 256x32 half."
+        utl::error FLW 2021 "Operand macro [$inst getName] is not a 256x32 half."
     }
     if {[info exists macro($key)]} {
-        utl::error FLW 932 "Bank $bank has two macros for $key."
+        utl::error FLW 2022 "Bank $bank has two macros for $key."
     }
     set macro($key) $inst
     set master [$inst getMaster]
@@ -39,7 +39,7 @@ foreach inst [$block getInsts] {
 foreach bank {0 1 2 3} {
     foreach kind {header outer inner} {
         if {![info exists macro($bank,$kind)]} {
-            utl::error FLW 933 "Bank $bank has no $kind macro."
+            utl::error FLW 2023 "Bank $bank has no $kind macro."
         }
     }
 }
@@ -52,15 +52,38 @@ dict for {key place} $places {
 }
 
 # PIN CHANNEL
-# No cell stands in the channel between the inner halves of a pair, which is left to
-# their wires from the core edge to the header macros.
+# The channel between the inner halves of a pair is left to their wires. The macro
+# halos leave a strip of rows half a micron wide in it, which the flow would fill with
+# endcaps and small cells, so the rows are split around the channel and a blockage
+# keeps the global placer out.
 foreach pair {{0 1} {2 3}} {
     lassign $pair west east
     set west_box [$macro($west,inner) getBBox]
     set east_box [$macro($east,inner) getBBox]
-    set blockage [odb::dbBlockage_create $block [$west_box xMax] [$west_box yMin] [$east_box xMin] [$west_box yMax]]
-    utl::info FLW 934 [format "Pin channel of banks %s: %.3f um wide, x %.3f to %.3f, y %.3f to %.3f." $pair \
-        [um [expr {[$east_box xMin] - [$west_box xMax]}]] [um [$west_box xMax]] [um [$east_box xMin]] \
+    set channel_xl [$west_box xMax]
+    set channel_xh [$east_box xMin]
+    odb::dbBlockage_create $block $channel_xl [$west_box yMin] $channel_xh [$west_box yMax]
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        if {[$box yMax] <= [$west_box yMin] || [$box yMin] >= [$west_box yMax]
+            || [$box xMax] <= $channel_xl || [$box xMin] >= $channel_xh} {
+            continue
+        }
+        set site [$row getSite]
+        set site_width [$site getWidth]
+        set name [$row getName]
+        set orient [$row getOrient]
+        set west_sites [expr {($channel_xl - [$box xMin]) / $site_width}]
+        set east_x [expr {[$box xMin] + (($channel_xh - [$box xMin] + $site_width - 1) / $site_width) * $site_width}]
+        set east_sites [expr {([$box xMax] - $east_x) / $site_width}]
+        set row_x [$box xMin]
+        set row_y [$box yMin]
+        odb::dbRow_destroy $row
+        odb::dbRow_create $block ${name}_west $site $row_x $row_y $orient HORIZONTAL $west_sites $site_width
+        odb::dbRow_create $block ${name}_east $site $east_x $row_y $orient HORIZONTAL $east_sites $site_width
+    }
+    utl::info FLW 2024 [format "Pin channel of banks %s: %.3f um wide, x %.3f to %.3f, y %.3f to %.3f." $pair \
+        [um [expr {$channel_xh - $channel_xl}]] [um $channel_xl] [um $channel_xh] \
         [um [$west_box yMin]] [um [$west_box yMax]]]
 }
 
@@ -75,21 +98,21 @@ dict for {key place} $places {
     set name [$inst getName]
     if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin]
         || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
-        utl::error FLW 935 "Macro $name lies outside the core."
+        utl::error FLW 2025 "Macro $name lies outside the core."
     }
     if {[$box xMin] % $grid || [$box yMin] % $grid} {
-        utl::error FLW 936 "Macro $name is off the manufacturing grid."
+        utl::error FLW 2026 "Macro $name is off the manufacturing grid."
     }
     if {[$inst getOrient] ne [lindex $place 2]} {
-        utl::error FLW 937 "Macro $name is [$inst getOrient], not [lindex $place 2]."
+        utl::error FLW 2027 "Macro $name is [$inst getOrient], not [lindex $place 2]."
     }
     foreach other $placed {
         set other_box [$other getBBox]
         if {[$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax]
             && [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
-            utl::error FLW 938 "Macros $name and [$other getName] overlap."
+            utl::error FLW 2028 "Macros $name and [$other getName] overlap."
         }
     }
     lappend placed $inst
-    utl::info FLW 939 [format "%s %s %s at %.3f %.3f" $key $name [$inst getOrient] [um [$box xMin]] [um [$box yMin]]]
+    utl::info FLW 2029 [format "%s %s %s at %.3f %.3f" $key $name [$inst getOrient] [um [$box xMin]] [um [$box yMin]]]
 }

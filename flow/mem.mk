@@ -143,4 +143,4 @@ handoff-mem:
 
 .PHONY: four-state-rtl-mem
 four-state-rtl-mem: mem-sources
-	$(MAKE) four-state-rtl RTL="$(MEM_RTL)"
+	$(MAKE) four-state-rtl RTL="$(MEM_RTL) $(MEM_DIR)/model/macros/fakeram7_256x32.sv"

@@ -11,11 +11,11 @@ while {[gets $channel line] >= 0} {
     }
     set fields [split $line \t]
     if {[llength $fields] != 6} {
-        utl::error FLW 940 "Pin table line has [llength $fields] fields, not 6: $line"
+        utl::error FLW 2030 "Pin table line has [llength $fields] fields, not 6: $line"
     }
     lassign $fields name layer x y width height
     if {[llength [get_ports -quiet $name]] != 1} {
-        utl::error FLW 941 "Pin $name of the table is no port of the design."
+        utl::error FLW 2031 "Pin $name of the table is no port of the design."
     }
     place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [list $width $height]
     incr placed
@@ -23,6 +23,6 @@ while {[gets $channel line] >= 0} {
 close $channel
 set ports [llength [get_ports *]]
 if {$placed != $ports} {
-    utl::error FLW 942 "The pin table places $placed pins, and the design has $ports ports."
+    utl::error FLW 2032 "The pin table places $placed pins, and the design has $ports ports."
 }
-utl::info FLW 943 "Placed $placed signal pins at release 1.1's places."
+utl::info FLW 2033 "Placed $placed signal pins at release 1.1's places."
