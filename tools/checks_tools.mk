@@ -1,4 +1,9 @@
 # CHECKS IN POPPY
+# The memory models that the gate and RTL simulations read; a derivative with other
+# memories names its own.
+MACRO_MODELS ?= model/macros/fakeram_256x64.sv model/macros/fakeregfile_64x64.sv
+export MACRO_MODELS
+
 .PHONY: scan-shift scan-shift-placed four-state-rtl four-state-synth four-state-final
 
 scan-shift:

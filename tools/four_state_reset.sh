@@ -14,6 +14,7 @@ check=four_state_$name
 out=build/checks/four_state/$name
 threads=2
 time_limit=900
+models=${MACRO_MODELS:-model/macros/fakeram_256x64.sv model/macros/fakeregfile_64x64.sv}
 mkdir -p "$out"
 
 fail() {
@@ -22,7 +23,7 @@ fail() {
 }
 
 command -v poppy > /dev/null || fail "cannot run: poppy is not on the path"
-for source in "$@" model/macros/fakeram_256x64.sv model/macros/fakeregfile_64x64.sv; do
+for source in "$@" $models; do
   [ -s "$source" ] || fail "cannot run: no file $source"
 done
 
@@ -37,7 +38,7 @@ else
 fi
 
 # SIMULATION
-timeout "$time_limit" poppy sim "$@" model/macros/fakeram_256x64.sv model/macros/fakeregfile_64x64.sv \
+timeout "$time_limit" poppy sim "$@" $models \
   checks/four_state_reset_tb.sv --top four_state_reset_tb --timescale 1ns/1ps \
   --seed 1 --threads "$threads" --build-threads "$threads" > "$out/sim.log" 2>&1
 status=$?

@@ -14,6 +14,7 @@ check=scan_shift_$name
 out=build/checks/scan_shift/$name
 threads=2
 time_limit=${SCAN_SHIFT_TIME_LIMIT:-1800}
+models=${MACRO_MODELS:-model/macros/fakeram_256x64.sv model/macros/fakeregfile_64x64.sv}
 mkdir -p "$out"
 
 fail() {
@@ -22,7 +23,7 @@ fail() {
 }
 
 command -v poppy > /dev/null || fail "cannot run: poppy is not on the path"
-for source in "$netlist" "$chains" model/macros/fakeram_256x64.sv model/macros/fakeregfile_64x64.sv; do
+for source in "$netlist" "$chains" $models; do
   [ -s "$source" ] || fail "cannot run: no file $source"
 done
 
@@ -66,7 +67,7 @@ checks/cell_models.sh build/checks/cells > "$out/cells.log" 2>&1 || fail "cannot
 
 # SIMULATION
 timeout "$time_limit" poppy sim -nospecify -f build/checks/cells/cells.f "$netlist" \
-  model/macros/fakeram_256x64.sv model/macros/fakeregfile_64x64.sv checks/scan_shift_tb.sv \
+  $models checks/scan_shift_tb.sv \
   --top scan_shift_tb --timescale 1ns/1ps --seed 1 --threads "$threads" --build-threads "$threads" \
   $(cat "$out/lengths.txt") > "$out/sim.log" 2>&1
 status=$?
