@@ -39,7 +39,8 @@ MEM_RTL = $(wildcard $(MEM_DIR)/rtl/*_pkg.sv) $(filter-out %_pkg.sv,$(sort $(wil
 # Every stage of M is the same target of this Makefile, run with M's folder,
 # settings and RTL: make mem-final, mem-reports, mem-floorplan-targets.
 MEM_MAKE = $(MAKE) --no-print-directory BUILD=$(MEM_DIR) FLOW_CONFIG=$(MEM_CONFIG) \
-	RTL="$(MEM_RTL)" PLATFORM_DIR=$(PLATFORM_DIR) FLOORPLAN_EXTRA_SCRIPTS="$(MEM_FLOORPLAN_SCRIPTS)"
+	RTL="$(MEM_RTL)" PLATFORM_DIR=$(PLATFORM_DIR) FLOORPLAN_EXTRA_SCRIPTS="$(MEM_FLOORPLAN_SCRIPTS)" \
+	MACRO_MODELS="$(MEM_DIR)/model/macros/fakeram7_256x32.sv $(MEM_DIR)/model/macros/fakeregfile_64x64.sv"
 
 mem-%: mem-sources FORCE
 	$(MEM_MAKE) $*
@@ -143,4 +144,4 @@ handoff-mem:
 
 .PHONY: four-state-rtl-mem
 four-state-rtl-mem: mem-sources
-	$(MAKE) four-state-rtl RTL="$(MEM_RTL) $(MEM_DIR)/model/macros/fakeram7_256x32.sv"
+	$(MEM_MAKE) four-state-rtl

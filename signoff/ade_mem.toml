@@ -104,8 +104,16 @@ says = "unknown: msg0_ready"
 name = "scan_chain_broken"
 needs = ["build/mem/final/ade.v", "build/mem/flow/scan_chains.txt"]
 build = "python3 tests/cases/faults/break_scan_chain.py build/mem/final/ade.v build/mem/flow/scan_chains.txt build/mem/final/ade.v"
-command = "make scan-shift CHECKED_NETLIST=build/mem/final/ade.v SCAN_CHAINS=build/mem/flow/scan_chains.txt"
+command = "make mem-scan-shift CHECKED_NETLIST=build/mem/final/ade.v SCAN_CHAINS=build/mem/flow/scan_chains.txt"
 says = "FAIL scan_shift_final: 1 of 16 chains do not shift through"
+release = true
+
+[[fault]]
+name = "macro_off_place"
+needs = ["build/mem/flow/ade_placed.def"]
+build = "python3 tests/cases/faults/shift_macro.py build/mem/flow/ade_placed.def build/mem/flow/ade_placed.def --bank 0 --macro u_operand_ram.u_macro_hi --east 2.0"
+command = "make mem-floorplan-targets-check CHECKED_PLACED_DEF=build/mem/flow/ade_placed.def"
+says = "FAIL macro_places: bank 0 inner half is 2.00 um off its place"
 release = true
 
 [[fault]]
