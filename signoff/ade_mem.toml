@@ -6,8 +6,10 @@ synth = "build/mem/synth/ade_synth.v"
 def = "build/mem/final/ade.def"
 gds = "build/mem/final/ade.gds"
 
+# The 256x64 macro's abstract is read only for release 1.1's DEF, the start of the
+# footprint check, which places four of them.
 [platform]
-lef = ["build/platform/asap7_m7/lef/asap7_tech_1x_201209_m7.lef", "build/platform/asap7_m7/lef/asap7sc7p5t_28_R_1x_220121a.lef", "build/platform/asap7_m7/lef/asap7sc7p5t_28_L_1x_220121a.lef", "build/platform/asap7_m7/lef/asap7sc7p5t_28_SL_1x_220121a.lef"]
+lef = ["build/platform/asap7_m7/lef/asap7_tech_1x_201209_m7.lef", "build/platform/asap7_m7/lef/asap7sc7p5t_28_R_1x_220121a.lef", "build/platform/asap7_m7/lef/asap7sc7p5t_28_L_1x_220121a.lef", "build/platform/asap7_m7/lef/asap7sc7p5t_28_SL_1x_220121a.lef", "build/platform/asap7_m7/lef/fakeram_256x64.lef"]
 
 # MODES
 # Revision B's constraints: M keeps the product's clocks, modes and port budgets.
