@@ -313,26 +313,27 @@ own-checks-revb:
 		SIGNOFF_PARASITICS=$(SIGNOFF_DIR)/ade_revb/parasitics SPARE_PATCH=eco/revb_patch.tsv \
 		RTL="$(REVB_RTL)" SYNTH_DIR=$(REVB_SYNTH_DIR) OWN_CHECKS="$(OWN_CHECKS) gds-compare"
 
-# The four configurations are judged even when one fails. A whole run of four
-# sign-offs in a row would take about four and a half hours, so they run two at a
-# time, each on half the cores, and each one's output is printed when both have ended.
-# The pairs call sign-off alone: their inputs are built before, and two makes at
-# once would make revision B's patched copy at the same time.
-SIGNOFF_PAIR_CORES := 7
-SIGNOFF_RUN_R11 = signoff run $(SIGNOFF_CONFIG) --release -j $(SIGNOFF_PAIR_CORES) --out $(SIGNOFF_DIR)/ade
-SIGNOFF_RUN_REVB = signoff run $(REVB_SIGNOFF_CONFIG) --release -j $(SIGNOFF_PAIR_CORES) --out $(SIGNOFF_DIR)/ade_revb
-SIGNOFF_RUN_1G = signoff run $(GRADE_SIGNOFF_CONFIG) -j $(SIGNOFF_PAIR_CORES) --out $(SIGNOFF_DIR)/ade_1g
-SIGNOFF_RUN_WIDE = signoff run $(WIDE_SIGNOFF_CONFIG) --release -j $(SIGNOFF_PAIR_CORES) --out $(SIGNOFF_DIR)/ade_wide
+# The five configurations are judged even when one fails. One after another their
+# sign-offs would take about five hours, so they run three at a time and then two,
+# each on its share of the cores, and each one's output is printed when its group
+# has ended. The groups call sign-off alone: their inputs are built before, and two
+# makes at once would make revision B's patched copy at the same time.
+SIGNOFF_GROUP_CORES := 5
+SIGNOFF_RUN_R11 = signoff run $(SIGNOFF_CONFIG) --release -j $(SIGNOFF_GROUP_CORES) --out $(SIGNOFF_DIR)/ade
+SIGNOFF_RUN_REVB = signoff run $(REVB_SIGNOFF_CONFIG) --release -j $(SIGNOFF_GROUP_CORES) --out $(SIGNOFF_DIR)/ade_revb
+SIGNOFF_RUN_1G = signoff run $(GRADE_SIGNOFF_CONFIG) -j $(SIGNOFF_GROUP_CORES) --out $(SIGNOFF_DIR)/ade_1g
+SIGNOFF_RUN_WIDE = signoff run $(WIDE_SIGNOFF_CONFIG) --release -j $(SIGNOFF_GROUP_CORES) --out $(SIGNOFF_DIR)/ade_wide
+SIGNOFF_RUN_MEM = signoff run $(MEM_SIGNOFF_CONFIG) --release -j $(SIGNOFF_GROUP_CORES) --out $(SIGNOFF_DIR)/ade_mem
 
-define signoff_pair
-	echo "$(1)"; echo "$(3)"; \
-	$(1) > $(SIGNOFF_DIR)/$(2).out 2>&1 & first=$$!; \
-	$(3) > $(SIGNOFF_DIR)/$(4).out 2>&1 & second=$$!; \
-	wait $$first || failed=1; wait $$second || failed=1; \
-	cat $(SIGNOFF_DIR)/$(2).out $(SIGNOFF_DIR)/$(4).out
+# $(call signoff_group,COMMAND NAME ...): the commands at once, then their outputs
+define signoff_group
+	$(foreach entry,$(1),echo "$(SIGNOFF_RUN_$(entry))";) \
+	pids=""; $(foreach entry,$(1),$(SIGNOFF_RUN_$(entry)) > $(SIGNOFF_DIR)/$(entry).out 2>&1 & pids="$$pids $$!";) \
+	for pid in $$pids; do wait $$pid || failed=1; done; \
+	$(foreach entry,$(1),cat $(SIGNOFF_DIR)/$(entry).out;)
 endef
 
-signoff: final $(FLOW_DIR)/ade_placed.def $(REVB_INPUTS) grade-final grade-placed-def $(WIDE_INPUTS)
+signoff: final $(FLOW_DIR)/ade_placed.def $(REVB_INPUTS) grade-final grade-placed-def $(WIDE_INPUTS) $(MEM_INPUTS)
 	@mkdir -p $(SIGNOFF_DIR)
 	@failed=0; \
 	$(MAKE) release-1.1-check || failed=1; \
@@ -341,28 +342,35 @@ signoff: final $(FLOW_DIR)/ade_placed.def $(REVB_INPUTS) grade-final grade-place
 	$(MAKE) wide-check || failed=1; \
 	$(MAKE) grade-bumps-check || failed=1; \
 	$(MAKE) wide-bumps-check || failed=1; \
-	$(call signoff_pair,$(SIGNOFF_RUN_R11),ade,$(SIGNOFF_RUN_REVB),ade_revb); \
-	$(call signoff_pair,$(SIGNOFF_RUN_1G),ade_1g,$(SIGNOFF_RUN_WIDE),ade_wide); \
+	$(MAKE) mem-bumps-check || failed=1; \
+	$(MAKE) mem-pins-check || failed=1; \
+	$(call signoff_group,R11 REVB 1G) \
+	$(call signoff_group,WIDE MEM) \
 	$(MAKE) reset-probe || failed=1; \
 	$(MAKE) own-checks SIGNOFF_PARASITICS=$(SIGNOFF_DIR)/ade/parasitics || failed=1; \
 	$(MAKE) own-checks-revb || failed=1; \
 	$(MAKE) own-checks-1g || failed=1; \
 	$(MAKE) own-checks-wide || failed=1; \
+	$(MAKE) own-checks-mem || failed=1; \
 	$(MAKE) grade-clock-arrival || failed=1; \
+	$(MAKE) mem-clock-arrival || failed=1; \
 	$(MAKE) power-groups SIGNOFF_OUT=$(SIGNOFF_DIR)/ade || failed=1; \
 	$(MAKE) power-groups CHECKS_DIR=$(BUILD)/checks_revb SIGNOFF_OUT=$(SIGNOFF_DIR)/ade_revb \
 		CHECKED_DEF=$(REVB_FINAL_DIR)/ade.def CHECKED_SYNTH_NETLIST=$(REVB_SYNTH_DIR)/ade_synth.v || failed=1; \
 	$(MAKE) power-groups-1g || failed=1; \
 	$(MAKE) power-groups-wide || failed=1; \
+	$(MAKE) power-groups-mem || failed=1; \
 	$(MAKE) handoff || failed=1; \
 	$(MAKE) handoff-1g || failed=1; \
 	$(MAKE) handoff-wide || failed=1; \
+	$(MAKE) handoff-mem || failed=1; \
 	exit $$failed
 
 # CI
 .PHONY: ci ci-flow
-ci: signoff-function signoff-function-revb signoff-function-1g signoff-function-wide ci-flow signoff-early \
-	signoff-early-1g wide-floorplan-targets signoff-early-wide four-state-rtl four-state-synth reset-probe
+ci: signoff-function signoff-function-revb signoff-function-1g signoff-function-wide signoff-function-mem ci-flow \
+	signoff-early signoff-early-1g wide-floorplan-targets signoff-early-wide mem-floorplan-targets signoff-early-mem \
+	four-state-rtl four-state-rtl-mem four-state-synth reset-probe
 
 ci-flow: place floorplan-targets equivalence timing $(FLOW_DIR)/ade_placed.png
 

@@ -73,7 +73,14 @@ export HOLD_SLACK_MARGIN = 5
 export PRE_CTS_TCL = $(DESIGN_DIR)/cts_prepare.tcl
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -no_inverters -max_skew 40 -max_slew 60
 export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL = $(DESIGN_DIR)/cts.tcl
+export POST_CTS_TCL = $(DESIGN_DIR)/cts_1g.tcl
+# The chip balances its tree to release 1.1's mean clock arrival at the port
+# registers, 285.2 ps at SS and 159.9 ps at FF for clk_core and 86.2 and 48.0 ps for
+# clk_cfg. With the tree that the flow builds, M's clk_core arrived 30 ps early and
+# its clk_cfg 29 ps late at SS, so the register port's clock gets a flat tree and
+# buffers at each root make up the rest, as in the 1.0 GHz grade.
+export CLOCK_FLAT_TREE ?= clk_cfg BUFx16f_ASAP7_75t_R
+export CLOCK_ROOT_TRIM ?= clk_core BUFx8_ASAP7_75t_R clk_cfg BUFx6f_ASAP7_75t_R
 # The flow unsets SDC_FILE before this stage, so the constraints reach cts.tcl under a name of their own.
 export FLOW_SDC_FILE = $(SDC_FILE)
 # The chains are stitched again along the built tree, ahead of the repair.

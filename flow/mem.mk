@@ -40,7 +40,8 @@ MEM_RTL = $(wildcard $(MEM_DIR)/rtl/*_pkg.sv) $(filter-out %_pkg.sv,$(sort $(wil
 # settings and RTL: make mem-final, mem-reports, mem-floorplan-targets.
 MEM_MAKE = $(MAKE) --no-print-directory BUILD=$(MEM_DIR) FLOW_CONFIG=$(MEM_CONFIG) \
 	RTL="$(MEM_RTL)" PLATFORM_DIR=$(PLATFORM_DIR) FLOORPLAN_EXTRA_SCRIPTS="$(MEM_FLOORPLAN_SCRIPTS)" \
-	MACRO_MODELS="$(MEM_DIR)/model/macros/fakeram7_256x32.sv $(MEM_DIR)/model/macros/fakeregfile_64x64.sv"
+	MACRO_MODELS="$(MEM_DIR)/model/macros/fakeram7_256x32.sv $(MEM_DIR)/model/macros/fakeregfile_64x64.sv" \
+	CTS_EXTRA_SCRIPTS=flow/cts_1g.tcl
 
 mem-%: mem-sources FORCE
 	$(MEM_MAKE) $*
