@@ -78,9 +78,11 @@ export POST_CTS_TCL = $(DESIGN_DIR)/cts_1g.tcl
 # registers, 285.2 ps at SS and 159.9 ps at FF for clk_core and 86.2 and 48.0 ps for
 # clk_cfg. With the tree that the flow builds, M's clk_core arrived 30 ps early and
 # its clk_cfg 29 ps late at SS, so the register port's clock gets a flat tree and
-# buffers at each root make up the rest, as in the 1.0 GHz grade.
+# buffers at each root make up the rest, as in the 1.0 GHz grade. The grade's BUFx8
+# at the core clock's root left clk_core 6.1 ps early at FF, and a second trim buffer
+# put it 25 ps late at SS, so the root trim is the slower BUFx4.
 export CLOCK_FLAT_TREE ?= clk_cfg BUFx16f_ASAP7_75t_R
-export CLOCK_ROOT_TRIM ?= clk_core BUFx8_ASAP7_75t_R clk_cfg BUFx6f_ASAP7_75t_R
+export CLOCK_ROOT_TRIM ?= clk_core BUFx4_ASAP7_75t_R clk_cfg BUFx6f_ASAP7_75t_R
 # The flow unsets SDC_FILE before this stage, so the constraints reach cts.tcl under a name of their own.
 export FLOW_SDC_FILE = $(SDC_FILE)
 # The chains are stitched again along the built tree, ahead of the repair.
@@ -96,6 +98,9 @@ export SRAM_CLOCK_ADVANCE = fakeregfile_64x64 60 fakeram7_256x32 20
 # The inner half faces the pin channel, which has no rows for its buffer, so it hangs
 # on the buffer of the outer half beside it.
 export SRAM_CLOCK_SIBLINGS = u_macro_hi u_macro_lo
+# The shared buffer drives two clock pins of 25 fF. A BUFx12f gave the inner half a
+# clock slew of 68 ps at SS, over the tree's 60 ps.
+export SRAM_CLOCK_SIBLING_BUFFER = BUFx24_ASAP7_75t_R
 # From the tree on, setup is repaired towards the closure target at the slow
 # corner. Routing gains setup over the estimates, so the repairs on estimated wires
 # aim lower than the post-route one.

@@ -49,10 +49,13 @@ proc late_arrival {pin} {
 set ::sram_clock_advance [dict create {*}$::env(SRAM_CLOCK_ADVANCE)]
 # A macro whose name ends in the first suffix of a pair in SRAM_CLOCK_SIBLINGS shares
 # the buffer of its sibling with the second suffix. Its pins can face a channel
-# without rows, where a buffer of its own would be legalized far away.
+# without rows, where a buffer of its own would be legalized far away. A shared
+# buffer drives two clock pins, so it is the stronger SRAM_CLOCK_SIBLING_BUFFER.
 set siblings {}
+set sibling_buffer BUFx12f_ASAP7_75t_R
 if {[info exists ::env(SRAM_CLOCK_SIBLINGS)]} {
     set siblings $::env(SRAM_CLOCK_SIBLINGS)
+    set sibling_buffer $::env(SRAM_CLOCK_SIBLING_BUFFER)
 }
 set pins_by_macro [dict create]
 foreach entry $::sram_clock_pins {
@@ -108,7 +111,11 @@ dict for {inst_name pins} $pins_by_macro {
 
     set clock_net [odb::dbNet_create $block "sram_clock_$index"]
     $clock_net setSigType CLOCK
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_R] "sram_clock_buffer_$index"]
+    set buffer_cell BUFx12f_ASAP7_75t_R
+    if {[llength [lsort -unique [lmap pin $pins {lindex $pin 2}]]] > 1} {
+        set buffer_cell $sibling_buffer
+    }
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $buffer_cell] "sram_clock_buffer_$index"]
     [$buffer findITerm Y] connect $clock_net
     foreach pin $pins {
         [[$block findInst [lindex $pin 2]] findITerm [lindex $pin 0]] connect $clock_net
