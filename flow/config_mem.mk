@@ -80,9 +80,12 @@ export POST_CTS_TCL = $(DESIGN_DIR)/cts_1g.tcl
 # its clk_cfg 29 ps late at SS, so the register port's clock gets a flat tree and
 # buffers at each root make up the rest, as in the 1.0 GHz grade. The grade's BUFx8
 # at the core clock's root left clk_core 6.1 ps early at FF, and a second trim buffer
-# put it 25 ps late at SS, so the root trim is the slower BUFx4.
+# put it 25 ps late at SS, so the root trim is the slower BUFx4. That left clk_core
+# 4.9 ps early at FF, within the 5 ps by 0.1 ps; the tree's first buffer as a BUFx24
+# instead of the builder's BUFx16f adds about 3 ps at both corners.
 export CLOCK_FLAT_TREE ?= clk_cfg BUFx16f_ASAP7_75t_R
 export CLOCK_ROOT_TRIM ?= clk_core BUFx4_ASAP7_75t_R clk_cfg BUFx6f_ASAP7_75t_R
+export CLOCK_ROOT_CELL ?= clk_core BUFx24_ASAP7_75t_R
 # The flow unsets SDC_FILE before this stage, so the constraints reach cts.tcl under a name of their own.
 export FLOW_SDC_FILE = $(SDC_FILE)
 # The chains are stitched again along the built tree, ahead of the repair.

@@ -59,6 +59,25 @@ foreach {port cell} $::env(CLOCK_FLAT_TREE) {
     utl::info FLW 986 "Clock $port: $removed tree buffers replaced by $cell beside its port."
 }
 
+# CLOCK ROOT CELL
+# The tree's first buffer of a clock listed in CLOCK_ROOT_CELL takes the cell named
+# there, which moves the whole tree's arrival by a few ps. Its fast-corner share is
+# larger than that of a trim buffer, which a tree early at FF needs.
+if {[info exists ::env(CLOCK_ROOT_CELL)]} {
+    foreach {port cell} $::env(CLOCK_ROOT_CELL) {
+        set roots {}
+        foreach iterm [[[$block findBTerm $port] getNet] getITerms] {
+            lappend roots [$iterm getInst]
+        }
+        if {[llength $roots] != 1 || ![string match BUF* [[[lindex $roots 0] getMaster] getName]]} {
+            utl::error FLW 988 "The clock $port does not drive one tree buffer."
+        }
+        set root [lindex $roots 0]
+        utl::info FLW 989 "Clock $port: first tree buffer [$root getName] resized from [[$root getMaster] getName] to $cell."
+        $root swapMaster [[ord::get_db] findMaster $cell]
+    }
+}
+
 # CLOCK ROOT TRIM
 # The chip balances its own tree to the 850 MHz product's clock arrival at the port
 # registers. Where the grade's tree is shorter, buffers at the clock's root make up
