@@ -132,14 +132,15 @@ mem-clock-arrival:
 
 # HAND-OFF VIEWS OF M
 # The same views and checks as revision B's, from M's layout. M keeps release 1.1's
-# footprint, so its abstract must equal revision B's in outline and signal pins.
+# footprint, so its abstract must equal revision B's in outline and signal pins. The
+# views read M's libraries and abstracts, those of its flow settings.
 MEM_HANDOFF_DIR := $(BUILD)/handoff_mem
 MEM_RESULTS := $(MEM_DIR)/orfs/results/asap7/ade/base
 
 .PHONY: handoff-mem
 handoff-mem:
 	@cmp -s $(MEM_RESULTS)/6_final.odb $(MEM_FINAL_DIR)/6_final.odb || cp $(MEM_RESULTS)/6_final.odb $(MEM_FINAL_DIR)/6_final.odb
-	$(MAKE) handoff HANDOFF_DIR=$(MEM_HANDOFF_DIR) HANDOFF_FINAL_DIR=$(MEM_FINAL_DIR) \
+	$(MAKE) handoff FLOW_CONFIG=$(MEM_CONFIG) HANDOFF_DIR=$(MEM_HANDOFF_DIR) HANDOFF_FINAL_DIR=$(MEM_FINAL_DIR) \
 		HANDOFF_SIGNOFF_PARASITICS=$(SIGNOFF_DIR)/ade_mem/parasitics HANDOFF_SIGNOFF_TIMING=$(SIGNOFF_DIR)/ade_mem/timing
 	$(MAKE) abstract-compare HANDOFF_DIR=$(MEM_HANDOFF_DIR)
 
