@@ -71,7 +71,10 @@ export HOLD_SLACK_MARGIN = 5
 # corner) already at the slow corner. Timing is repaired in cts.tcl, once the
 # constraints are read again against the tree.
 export PRE_CTS_TCL = $(DESIGN_DIR)/cts_prepare.tcl
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -no_inverters -max_skew 40 -max_slew 60
+# The tree aims at 50 ps of slew, 10 ps under the bound of the own clock tree check:
+# built to 60 ps on estimated wires, a flop behind a clock gate reached 62 ps at SS
+# once routed.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -no_inverters -max_skew 40 -max_slew 50
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(DESIGN_DIR)/cts_1g.tcl
 # The chip balances its tree to release 1.1's mean clock arrival at the port
@@ -80,11 +83,11 @@ export POST_CTS_TCL = $(DESIGN_DIR)/cts_1g.tcl
 # its clk_cfg 29 ps late at SS, so the register port's clock gets a flat tree and
 # buffers at each root make up the rest, as in the 1.0 GHz grade. The grade's BUFx8
 # at the core clock's root left clk_core 6.1 ps early at FF, and a second trim buffer
-# put it 25 ps late at SS, so the root trim is the slower BUFx4. That left clk_core
-# 4.9 ps early at FF, within the 5 ps by 0.1 ps; the tree's first buffer as a BUFx24
-# instead of the builder's BUFx16f adds about 3 ps at both corners.
+# put it 25 ps late at SS. The tree's first buffer as a BUFx24 adds a few ps at both
+# corners, and with the tree at 50 ps of slew a BUFx10 trim brings clk_core nearest
+# to the middle of both bounds (timed on sign-off's parasitics of a trial layout).
 export CLOCK_FLAT_TREE ?= clk_cfg BUFx16f_ASAP7_75t_R
-export CLOCK_ROOT_TRIM ?= clk_core BUFx4_ASAP7_75t_R clk_cfg BUFx6f_ASAP7_75t_R
+export CLOCK_ROOT_TRIM ?= clk_core BUFx10_ASAP7_75t_R clk_cfg BUFx6f_ASAP7_75t_R
 export CLOCK_ROOT_CELL ?= clk_core BUFx24_ASAP7_75t_R
 # The flow unsets SDC_FILE before this stage, so the constraints reach cts.tcl under a name of their own.
 export FLOW_SDC_FILE = $(SDC_FILE)
@@ -104,6 +107,8 @@ export SRAM_CLOCK_SIBLINGS = u_macro_hi u_macro_lo
 # The shared buffer drives two clock pins of 25 fF. A BUFx12f gave the inner half a
 # clock slew of 68 ps at SS, over the tree's 60 ps.
 export SRAM_CLOCK_SIBLING_BUFFER = BUFx24_ASAP7_75t_R
+# The header macros' BUFx12f left their two clock pins at 62 ps at SS.
+export SRAM_CLOCK_BUFFER = BUFx16f_ASAP7_75t_R
 # From the tree on, setup is repaired towards the closure target at the slow
 # corner. Routing gains setup over the estimates, so the repairs on estimated wires
 # aim lower than the post-route one.

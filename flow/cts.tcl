@@ -51,8 +51,13 @@ set ::sram_clock_advance [dict create {*}$::env(SRAM_CLOCK_ADVANCE)]
 # the buffer of its sibling with the second suffix. Its pins can face a channel
 # without rows, where a buffer of its own would be legalized far away. A shared
 # buffer drives two clock pins, so it is the stronger SRAM_CLOCK_SIBLING_BUFFER.
+# SRAM_CLOCK_BUFFER replaces the BUFx12f of a macro of its own.
 set siblings {}
-set sibling_buffer BUFx12f_ASAP7_75t_R
+set single_buffer BUFx12f_ASAP7_75t_R
+if {[info exists ::env(SRAM_CLOCK_BUFFER)]} {
+    set single_buffer $::env(SRAM_CLOCK_BUFFER)
+}
+set sibling_buffer $single_buffer
 if {[info exists ::env(SRAM_CLOCK_SIBLINGS)]} {
     set siblings $::env(SRAM_CLOCK_SIBLINGS)
     set sibling_buffer $::env(SRAM_CLOCK_SIBLING_BUFFER)
@@ -111,7 +116,7 @@ dict for {inst_name pins} $pins_by_macro {
 
     set clock_net [odb::dbNet_create $block "sram_clock_$index"]
     $clock_net setSigType CLOCK
-    set buffer_cell BUFx12f_ASAP7_75t_R
+    set buffer_cell $single_buffer
     if {[llength [lsort -unique [lmap pin $pins {lindex $pin 2}]]] > 1} {
         set buffer_cell $sibling_buffer
     }
