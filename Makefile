@@ -273,11 +273,12 @@ signoff-run: final $(FLOW_DIR)/ade_placed.def
 signoff-run-revb: final $(FLOW_DIR)/ade_placed.def $(REVB_INPUTS)
 	signoff run $(REVB_SIGNOFF_CONFIG) --release -j $(SIGNOFF_CORES) --out $(SIGNOFF_DIR)/ade_revb
 
-signoff-record: final $(FLOW_DIR)/ade_placed.def $(REVB_INPUTS) grade-final grade-placed-def $(WIDE_INPUTS)
+signoff-record: final $(FLOW_DIR)/ade_placed.def $(REVB_INPUTS) grade-final grade-placed-def $(WIDE_INPUTS) $(MEM_INPUTS)
 	signoff run $(SIGNOFF_CONFIG) --record -j $(SIGNOFF_CORES) --out $(SIGNOFF_DIR)/record
 	signoff run $(REVB_SIGNOFF_CONFIG) --record -j $(SIGNOFF_CORES) --out $(SIGNOFF_DIR)/record_revb
 	signoff run $(GRADE_SIGNOFF_CONFIG) --record -j $(SIGNOFF_CORES) --out $(SIGNOFF_DIR)/record_1g
 	signoff run $(WIDE_SIGNOFF_CONFIG) --record -j $(SIGNOFF_CORES) --out $(SIGNOFF_DIR)/record_wide
+	signoff run $(MEM_SIGNOFF_CONFIG) --record -j $(SIGNOFF_CORES) --out $(SIGNOFF_DIR)/record_mem
 
 # DRC WINDOWS OF THE PATCH
 # Sign-off's drc draws a fifth of the die's windows, so a run of revision B sees
