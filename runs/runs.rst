@@ -461,6 +461,156 @@ Area is the die area. Each run has its record beside this file.
      - 0
      - 21,217 and 21,216
      - ``make_signoff_release.txt``
+   * - Y0
+     - 3
+     - M's first layout through global route (rows in the pin channels, a clock buffer for each half)
+     - +58.9 after the tree
+     - 0
+     - +4.5
+     - 85 gcell edges over the adjusted capacity, none short of tracks
+     - not run
+     - 21,217
+     - ``derivative_m.rst``
+   * - Y1
+     - 3
+     - M, channel without rows, the halves on one buffer 20 ps early: global route and the whole flow
+     - +117.4 after the tree, +150.1 after the last repair
+     - 0
+     - +9.1
+     - 83 edges
+     - 0
+     - 21,217
+     - ``derivative_m.rst``
+   * - Y2
+     - 3
+     - M, whole sign-off of run Y1 with ``--record``
+     - +156.7 (sign-off)
+     - 0
+     - +8.3 (sign-off)
+     - 0
+     - 0
+     - 21,217
+     - ``derivative_m.rst``
+   * - Y3
+     - 3
+     - M with the grade's clock trims, the whole flow
+     - +175.7 after the tree, +150.1 after the last repair
+     - 0
+     - +9.1
+     - 67 edges
+     - 0
+     - 21,217
+     - ``derivative_m.rst``
+   * - Y4
+     - 3
+     - M, whole sign-off of run Y3 with ``--record``, and its own checks
+     - +154.8 (sign-off)
+     - 0
+     - +7.9 (sign-off)
+     - 0
+     - 0
+     - 21,217
+     - ``derivative_m.rst``
+   * - Y5
+     - 3
+     - two trial layouts of M with other root trims, sign-off's ``clocks`` only
+     - not read
+     - 0
+     - not read
+     - 0
+     - 0
+     - 21,217
+     - ``derivative_m.rst``
+   * - Y6
+     - 3
+     - M, BUFx4 trim and a BUFx24 for each pair of halves, the whole flow
+     - +175.2 after the tree, +150.1 after the last repair
+     - 0
+     - +9.1
+     - 68 edges
+     - 0
+     - 21,217
+     - ``derivative_m.rst``
+   * - Y7
+     - 3
+     - M, whole sign-off of run Y6 with ``--record``
+     - +157.9 (sign-off)
+     - 0
+     - +7.0 (sign-off)
+     - 0
+     - 0
+     - 21,217
+     - ``derivative_m.rst``
+   * - Y8
+     - 3
+     - M, the core clock tree's first buffer a BUFx24, the whole flow
+     - +150.1 after the last repair
+     - 0
+     - +9.0
+     - not read
+     - 0
+     - 21,217
+     - ``derivative_m.rst``
+   * - Y9
+     - 3
+     - M, whole sign-off of run Y8 with ``--record``
+     - +156.1 (sign-off)
+     - 0
+     - +7.8 (sign-off)
+     - 0
+     - 0
+     - 21,217
+     - ``derivative_m.rst``
+   * - Y10
+     - 3
+     - M's own checks, power groups and hand-off on run Y9's output
+     - not read
+     - 0
+     - not read
+     - 0
+     - 0
+     - 21,217
+     - ``derivative_m.rst``
+   * - Y11
+     - 3
+     - two trial layouts of M with the tree built to 55 and 50 ps of slew, ``clocks`` and the own tree check only
+     - not read
+     - 0
+     - not read
+     - 0
+     - 0
+     - 21,217
+     - ``derivative_m.rst``
+   * - Y12
+     - 3
+     - M's final flow: tree built to 50 ps, BUFx10 trim, BUFx16f at each header
+     - +150.1 after the last repair
+     - 0
+     - +9.3
+     - 78 edges
+     - 0
+     - 21,217
+     - ``derivative_m.rst``
+   * - Y13
+     - 3
+     - M's final layout, whole sign-off with ``--record``
+     - +156.2 (sign-off)
+     - 0
+     - +7.7 (sign-off)
+     - 0
+     - 0
+     - 21,217
+     - ``derivative_m.rst``
+   * - Y14
+     - 3
+     - M's own checks, power groups, bumps, pins, clock arrival and hand-off on run Y13's output
+     - not read
+     - 0
+     - not read
+     - 0
+     - 0
+     - 21,217
+     - ``derivative_m.rst``
 
 Run E is the layout of commit c1c7119: the same flow as run D with the pad
 via on M7 and the header memories 72 nm from the operand memories. It failed
@@ -602,3 +752,19 @@ grade with only its pending rows open, and every other check passed: the
 reset probe, the own checks of the four layouts, the grade's clock arrival,
 the power groups and the three hand-offs. The four sign-offs ran two at a
 time on 7 cores each.
+
+Runs Y0 to Y14 belong to derivative M, revision B's block with each bank's
+operand memory in two 256x32 macros in release 1.1's outline and pins, on the
+way to release 1.6. Run Y0 is M's first layout through global route with the
+first-placement paths by class; Y1, Y3, Y6, Y8 and Y12 are whole flows that
+changed the clock tree step (record of derivative M, Clock tree and arrival);
+Y2, Y4, Y7, Y9 and Y13 are whole sign-offs of those layouts with ``--record``.
+Run Y2 failed only ``frozen``, which could not read release 1.1's DEF without
+the 256x64 macro's abstract (added to M's configuration after it); its clocks
+arrived 30 ps early and 29 ps late. Run Y4 gave SIGNOFF PASS with ``clk_core``
+5.9 ps early at FF, and its own clock tree check failed on the inner halves'
+clock slew. Runs Y5 and Y11 are trial layouts in folders of their own, judged
+by sign-off's ``clocks`` and the own tree check alone. Run Y10's own clock
+tree check failed at 62 ps (a gated flop and the header clock pins); its
+hand-off and power groups passed. The release 1.6 run of ``make signoff`` on a
+clean checkout has not been made.

@@ -31,6 +31,22 @@ ade_1g,setup_slack_ns,0.026
 ade_1g,synth_cells,37693
 ade_1g,timed_endpoints,52930
 ade_1g,wire_length_um,446421
+ade_mem,bench_frames_per_cycle,0.5
+ade_mem,bench_latency_cycles,12
+ade_mem,bench_msgs_per_cycle,2
+ade_mem,cell_area_um2,7786.74
+ade_mem,core_area_um2,20586.7
+ade_mem,die_area_um2,21216.5
+ade_mem,excepted_endpoints,300
+ade_mem,exceptions,18
+ade_mem,hold_slack_ns,0.007683
+ade_mem,max_delays_ns,1.176
+ade_mem,period_ns,1.176
+ade_mem,power_mw,73.0985
+ade_mem,setup_slack_ns,0.15623
+ade_mem,synth_cells,38077
+ade_mem,timed_endpoints,53006
+ade_mem,wire_length_um,467143
 ade_revb,bench_frames_per_cycle,0.5
 ade_revb,bench_latency_cycles,12
 ade_revb,bench_msgs_per_cycle,2
