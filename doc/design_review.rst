@@ -458,6 +458,81 @@ next cluster) had its own review, with four findings.
        (run X0: +230.5 ps before repair); sign-off's ``slack`` in run X4; the
        unit centroids in ``runs/derivative_w.rst``
 
+The plan of derivative M (revision B's block with each bank's operand memory in two
+256x32 macros, a drop-in for the product) had its own review, with five findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR35
+     - The plan counted only the power table's estimates for the new macros.
+       Sign-off adds each macro's own Liberty power, the same for the 256x32
+       view as for the 256x64 view, so each half draws about 4.4 mW and the
+       block about 73 mW, and release 1.1's drop of 14.8 mV would leave the
+       chip over 2.5%.
+     - high
+     - M's own target is 14.3 mV on VDD and 14.5 mV on VSS. The grade's
+       denser M6 (pairs at 2.7 um) was planned before placement. The first
+       routed layout dropped 10.5 mV on each rail (1.50%), at the header
+       macros of banks 1 and 2, and so did the final one at 73.10 mW.
+     - Sign-off's ``ir`` in runs Y2 to Y13; the chip's share in the
+       integration notes (Derivative M)
+   * - DR36
+     - The plan froze release 1.1's M7 straps, which would leave headers
+       moved outward by a channel with only some of their own straps, and
+       the bump check reads no M7 shape.
+     - medium
+     - Only the bump points are release 1.1's. The header macros stay at
+       release 1.1's places, since the pin channel ends at them and the
+       inner halves' wires leave over the halves, so the M7 straps of both
+       rails stand over each header as in release 1.1 and each bump lands on
+       its own rail's strap.
+     - ``make mem-bumps-check`` (the plan of M's DEF, with release 1.1's
+       points); sign-off's ``ir`` and ``grid`` in run Y13
+   * - DR37
+     - Placing the pins with the pin script run again derives the clearance
+       from the widest macro, moves ``clk_core``, ``rst_core_n`` and
+       ``scan_en`` and respaces the scan pins, and a widened spine comes
+       close to those pins.
+     - high
+     - Signal pins are placed by name from release 1.1's final DEF
+       (``flow/pins_release_1_1.tsv``, checked by ``make mem-pins-check``).
+       The channel is 4.6 um, so the outer halves stand 4.2 um from
+       ``clk_core`` and ``scan_en`` and 4.6 um from ``scan_out[0]`` (release
+       1.1: 6.8 and 7.0 um), 2.2 um beyond the halo.
+     - Sign-off's ``frozen``; M's floorplan targets ``pin_places`` and
+       ``pin_clearance``
+   * - DR38
+     - Revision B's constraints derate the memories by a name pattern, which
+       matches nothing in M and would leave the new macros at the logic's
+       5%, 11 ps optimistic; the power groups' master list had the same
+       fault.
+     - high
+     - The derate takes the masters of the design's memory instances, a
+       query that synthesis and the timer both read (a library-cell
+       property that the timer knows is unknown to synthesis, which then
+       dropped the derate and wrote another netlist); the power groups take
+       the masters with a Liberty memory group. The four released DEFs
+       rebuild equal.
+     - The constraint check of the flow; sign-off's ``slack`` of M; the four
+       DEF comparisons of ``make signoff``
+   * - DR39
+     - The plan's class "bank queue to operand memory" is empty, since the
+       macros' inputs come from registers of other units, so the inner
+       halves' write paths would not be judged.
+     - medium
+     - The path report has two classes defined by their ends, into the
+       operand macros' ``addr_in``, ``ce_in``, ``we_in`` and ``wd_in`` and
+       from their ``rd_out``, split by inner and outer half, judged ahead
+       of the unit classes.
+     - ``make mem-first-paths`` (runs Y0 and Y1); ``runs/derivative_m.rst``
+
 Mutant survivor
 ---------------
 

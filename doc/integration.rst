@@ -494,6 +494,66 @@ columns over and beside each header macro carry bundles of four M7 straps, M7 st
 of each header, and M6 pairs at a third of the pitch lie over the macro row. The chip's own drop up to the bumps is
 release 1.1's, since the power is the same within 0.5%.
 
+Derivative M
+------------
+
+Derivative M (release 1.6) is revision B's block with each bank's operand memory in two ``fakeram7_256x32`` macros, as
+a drop-in for the 850 MHz product. Its outline, signal pins, pin order, bump points, ports, port budgets and register
+map are release 1.1's, and its abstract equals revision B's in outline and signal pins (``make handoff-mem`` runs
+``abstract-compare``). Its views are built by ``make handoff-mem`` into ``build/handoff_mem/`` with the same names and
+checks as revision B's.
+
+What changes for the chip:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - M
+     - Release 1.1
+   * - Memory macros
+     - 12: four ``fakeregfile_64x64`` and eight ``fakeram7_256x32`` (351 um2 each, the same macro area)
+     - 8: four ``fakeregfile_64x64`` and four ``fakeram_256x64``
+   * - Workload power (TT)
+     - 73.099 mW (run Y13)
+     - 61.146 mW
+   * - Drop on VDD, left to the chip of 17.5 mV
+     - 10.5 mV (1.50%) at bank 1's header macro, 7.0 mV
+     - 14.8 mV (2.11%), 2.7 mV
+   * - Drop on VSS, left to the chip of 17.5 mV
+     - 10.5 mV (1.50%) at bank 2's header macro, 7.0 mV
+     - 15.0 mV (2.14%), 2.5 mV
+   * - Obstruction in the abstract
+     - the operand rows of the spine are 38.6 um wide (x 44.5 to 83.1 um), 5 um wider than release 1.1's, with a 4.6 um
+       channel on the centre line that holds wires only
+     - the spine, 33.6 um wide (x 47.1 to 80.7 um)
+
+The block draws about 19% more current than release 1.1 in sign-off's terms: each 256x32 half has the same Liberty
+power as a 256x64 macro (1.345 pJ per clock edge and 128.9 uW of leakage) plus the specification's 2.0 mW estimate.
+The chip's own drop up to the bumps rises with it, from 2.7 and 2.5 mV to about 3.2 and 3.0 mV, which the share
+above still covers.
+
+Clock arrival at the port registers (sign-off's ``clock_arrival`` figures, run Y13), which ``make
+mem-clock-arrival`` holds within 10 ps at SS and 5 ps at FF of release 1.1's, so that the chip's trees balanced to the
+product serve M:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - M, SS / TT / FF (ps)
+     - Release 1.1, SS / FF (ps)
+   * - ``clk_core``
+     - 293.5 / 207.8 / 160.3
+     - 285.2 / 159.9
+   * - ``clk_cfg``
+     - 88.5 / 63.6 / 50.1
+     - 86.2 / 48.0
+
+Pins, bumps (``signoff/ade_mem_bumps.toml``, release 1.1's 60 points per rail), port budgets, modes, scan (16
+chains) and the spare cells (74 groups) are the product's. The estimates below hold for the new macro as for the old
+one: its views are an abstract and one typical Liberty view, derated by 10% each way.
+
 Estimates
 ---------
 

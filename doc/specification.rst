@@ -588,6 +588,41 @@ wide-floorplan-targets``).
   queues between the ingress and their banks and ``reg_core`` at the west
   (record of derivative W); that part of the plan is open.
 
+Derivative M
+~~~~~~~~~~~~
+
+Derivative M (release 1.6) is revision B's block with each bank's operand memory
+in two ``fakeram7_256x32`` macros (8.36 by 42 um, pins on one long edge on M4,
+M1 to M4 obstructed), as a drop-in for the 850 MHz product. Its function,
+bench, reference model, clocks, modes, ports, port budgets, outline, signal
+pins and bump points are the product's; its macros, grid, placement, trees and
+routing are its own, and are checked by their own targets (``make
+mem-floorplan-targets``).
+
+- RTL: revision B's copy and one more patch to the ``operand_ram`` wrapper
+  alone. The two halves take the same address, chip enable and write enable;
+  the low half (``u_macro_lo``) holds bits 31:0 and the high half
+  (``u_macro_hi``) bits 63:32, and the read data is the two halves side by
+  side.
+- Macros: release 1.1's spine. Each bank's two halves stand side by side where
+  its 256x64 macro stood, flush with the north or south core edge: the outer
+  half (low) faces out as before (west R0, east MY), the inner half (high)
+  faces the pin channel on the centre line. The channel is 4.6 um wide, as many
+  M3 and M5 tracks as the inner halves' 150 pins need at three quarters of
+  their capacity (4.1 um), and holds no rows. The header macros stay at release
+  1.1's places. The places are computed in ``flow/mem_plan.tcl``.
+- Pins: placed by name at release 1.1's places from its final DEF
+  (``flow/pins_release_1_1.tsv``). The outer halves stand at least 4.2 um from
+  the nearest north and south edge pin (``clk_core`` and ``scan_en``).
+- Grid: release 1.1's stack and bump points, with the M6 pairs at 2.7 um of
+  the 1.0 GHz grade. M's target for the static drop is 14.3 mV on VDD and
+  14.5 mV on VSS, since the block draws about 73 mW in sign-off's terms.
+- Clocks: the two halves of a bank share one clock buffer on the outer half's
+  side and are clocked about 20 ps before their registers. The register port's
+  clock gets a flat tree and each clock a root trim, as in the grade, so that
+  the mean arrival at the port registers stays within 10 ps at SS and 5 ps at
+  FF of release 1.1's (``make mem-clock-arrival``).
+
 Power grid
 ----------
 
