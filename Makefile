@@ -341,6 +341,7 @@ signoff: final $(FLOW_DIR)/ade_placed.def $(REVB_INPUTS) grade-final grade-place
 	$(MAKE) revb-check || failed=1; \
 	$(MAKE) grade-check || failed=1; \
 	$(MAKE) wide-check || failed=1; \
+	$(MAKE) mem-check || failed=1; \
 	$(MAKE) grade-bumps-check || failed=1; \
 	$(MAKE) wide-bumps-check || failed=1; \
 	$(MAKE) mem-bumps-check || failed=1; \

@@ -47,6 +47,17 @@ mem-%: mem-sources FORCE
 	$(MEM_MAKE) $*
 
 MEM_FINAL_DIR := $(MEM_DIR)/final
+
+# The layout signed off in run Y13, which make mem-final must build again byte for byte
+MEM_DEF_SHA256 := f8b6390054635ca8507f5a18d883e0d5c73da44291a69d9541b34b93453267ce
+
+.PHONY: mem-check
+mem-check: mem-sources
+	$(MEM_MAKE) final
+	@sum=$$(sha256sum $(MEM_FINAL_DIR)/ade.def | cut -d' ' -f1); \
+	if [ "$$sum" = "$(MEM_DEF_SHA256)" ]; then \
+		echo "PASS mem_def: $(MEM_FINAL_DIR)/ade.def equals the DEF signed off in run Y13 ($$sum)"; \
+	else echo "FAIL mem_def: $(MEM_FINAL_DIR)/ade.def has $$sum, the DEF signed off in run Y13 has $(MEM_DEF_SHA256)"; exit 1; fi
 MEM_PLACED_DEF := $(MEM_DIR)/flow/ade_placed.def
 
 .PHONY: mem-placed-def mem-file mem-first-paths mem-placed-picture
