@@ -2,15 +2,99 @@ Release history
 ===============
 
 The product layout of ``ade`` is release 1.1. Revision B is a metal-only change of it, the 1.0 GHz grade is a new
-layout of revision B's function that drops into the same place, and derivative W is revision B's block laid out for
-another cluster. Every release is closed by ``make signoff`` on a clean checkout of one commit, which builds each
-layout, compares its DEF with the release run's and runs the whole sign-off of each configuration. The runs named here
-are those of the run record (Runs), and the excerpts of the release runs are in ``runs/make_signoff_release.txt``. The
-flow routes the block on M2 to M7 with no overflow and no router violations, and timing is met at both corners in both
-modes.
+layout of revision B's function that drops into the same place, derivative W is revision B's block laid out for
+another cluster, and derivative M is revision B's block with other operand memories in the product's place. Every
+release is closed by ``make signoff`` on a clean checkout of one commit, which builds each layout, compares its DEF
+with the release run's and runs the whole sign-off of each configuration. The runs named here are those of the run
+record (Runs). The excerpt of the latest release run is ``runs/make_signoff_release.txt``, and each earlier one is
+that file at its release's record commit. The flow routes the block on M2 to M7 with no overflow and no router
+violations, and timing is met at both corners in both modes.
 
 Figures that rest on the SRAMs' abstract, typical-only views (timing through the memories, power and IR drop) are
 estimates in every release.
+
+Release 1.6, derivative M
+-------------------------
+
+M is revision B's block with each bank's operand memory in two ``fakeram7_256x32`` macros (8.36 x 42 um, pins on
+one long edge), as a drop-in for the 850 MHz product: release 1.1's die, signal pins and pin order, bump points and
+mean clock arrival at the port registers. One patch, ``eco/mem_rtl.patch``, changes revision B's ``operand_ram``
+wrapper alone: the low half stores bits 31:0 and the high half bits 63:32, with address and enables to both. The
+halves of a bank stand side by side, the two inner halves of a pair facing each other across a 4.6 um pin channel
+on the centre line; the header macros keep release 1.1's places. M's sign-off configuration is
+``signoff/ade_mem.toml`` and its flow settings are in ``flow/config_mem.mk``. The record is Derivative M in the run
+records.
+
+.. image:: ../runs/ade_mem_layout.png
+   :width: 280px
+   :alt: Routed layout of ade, derivative M
+
+``make mem-final`` builds the layout, and ``make mem-check`` holds its DEF (f8b63900...267ce, the layout of run Y13).
+``make mem-bumps-check`` holds its bump file to release 1.1's points and ``make mem-pins-check`` its pin table to
+release 1.1's DEF. ``make mem-floorplan-targets`` passes M's own targets (outline, pins at release 1.1's places, the 12
+macros at their places and orientations, and the north and south pins' clearance to the nearest macro) and fails on
+an inner half moved 2 um. ``make mem-first-paths`` gives M's paths by class after the first global placement, with
+the paths into and out of the operand memories split by inner and outer half. ``make mem-clock-arrival`` holds the
+mean arrival at the port registers within 10 ps at SS and 5 ps at FF of release 1.1's. ``make mem-TARGET`` runs any
+flow target for M and ``make mem-file FILE=PATH`` builds any file of its folder.
+
+The whole sign-off with ``--record`` (run Y13) gave SIGNOFF PASS with 30 checks, setup +156.2 ps at SS and hold
++7.7 ps at FF, and a static drop of 10.5 mV on each rail, within M's own target of 14.3 mV on VDD and 14.5 mV on VSS
+with the first grid (release 1.1's, with the grade's M6 pairs at 2.7 um). M's own checks, clock arrival and hand-off
+views passed in run Y14.
+
+The release run is ``make signoff`` on a clean checkout of commit 9cecaef, with no locked copy of the limits beside it
+and an empty home folder (run Y15, 252 min 41 s). The checkout was not changed while it ran. The sign-offs ran three at a time on
+5 cores each (release 1.1, revision B and the grade) and then two (W and M), as ``make signoff`` does: with five
+configurations, two at a time would have needed a third round. The run rebuilt all five DEFs equal to their release runs' byte for byte, M's for the
+first time from a clean checkout, and its bump and pin tables passed.
+
+.. list-table:: DEFs rebuilt in run Y15
+   :header-rows: 1
+
+   * - Layout
+     - DEF
+   * - Release 1.1
+     - 485af0d5...f379247
+   * - Revision B
+     - 28f81769...92f6be
+   * - 1.0 GHz grade
+     - 3a7f5d95...1c49ee
+   * - W
+     - 27a90396...cf6e12
+   * - M
+     - f8b63900...267ce
+
+.. list-table:: Sign-off in run Y15
+   :header-rows: 1
+
+   * - Configuration
+     - Result
+     - Checks
+   * - Release 1.1
+     - SIGNOFF PASS under the release bars, nothing pending
+     - 29, faults 8 of 8, record 18 of 18
+   * - Revision B
+     - SIGNOFF PASS under the release bars, nothing pending
+     - 30, faults 9 of 9, record 18 of 18
+   * - 1.0 GHz grade
+     - SIGNOFF OPEN, open only on its pending rows (bench, gatesim, coverage and mutants on ``reset_core``)
+     - 26 passed, faults 8 of 8, record 18 of 18
+   * - W
+     - SIGNOFF PASS under the release bars, nothing pending
+     - 29, faults 8 of 8, record 18 of 18
+   * - M
+     - SIGNOFF PASS under the release bars, nothing pending
+     - 30, faults 9 of 9, record 18 of 18 against run Y13
+
+``lock`` was not applicable in this run, since no locked copy stands beside a clean checkout; ``make signoff-function``
+and its counterparts compare the copies with the lock in CI. M's nine faults were planted by sign-off for the first
+time in this run and each was caught: release 1.1's eight, with the floorplan fault ``macro_off_place`` (an inner half
+2 um off its place) in place of ``macro_off_spine``, and M's own ``mem_halves_swapped`` (the two halves' write data
+exchanged in the patch), which the bench's ``workload`` run caught in its first frame. M's figures equal run Y13's:
+setup +156.2 ps at SS, hold +7.7 ps at FF, 73.099 mW, 10.5 mV on each rail, clock arrival at the port registers
+``clk_core`` 293.5 / 160.3 ps and ``clk_cfg`` 88.5 / 50.1 ps at SS / FF. The reset probe, every own check of the five
+layouts, the grade's and M's clock arrival, the power groups of all five and the four hand-offs passed.
 
 Release 1.5, derivative W
 -------------------------

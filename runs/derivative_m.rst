@@ -10,7 +10,7 @@ macro's model comes from ``eco/mem_model``. It is built by ``make mem-final``
 into ``build/mem`` with its own floorplan scripts (``flow/mem_plan.tcl``,
 ``flow/pins_mem.tcl``, ``flow/macros_mem.tcl``) and flow settings
 (``flow/config_mem.mk``), and signed off by ``signoff/ade_mem.toml``. The
-grid and bump scripts are the 1.0 GHz grade's. The runs are Y0 to Y14 of the
+grid and bump scripts are the 1.0 GHz grade's. The runs are Y0 to Y15 of the
 run record, and the sign-off excerpt is ``runs/mem_signoff.txt``.
 
 Synthesis
@@ -315,9 +315,9 @@ output, all passing.
    * - ``clk_core`` insertion at SS, mean / min / max (own check)
      - 318 / 308 / 337 ps
      - 310 / 298 / 322 ps
-   * - Clock skew at SS, all registers / port registers (sign-off)
-     - 41.0 / 16.9 ps
-     - 22.5 / 10.8 ps
+   * - Clock skew at SS, all registers; port registers of ``clk_core``, ``clk_cfg`` (sign-off)
+     - 41.0; 16.9, 29.8 ps
+     - 22.5; 10.8, 2.3 ps
    * - Mean arrival at the port registers, SS / FF
      - ``clk_core`` 293.5 / 160.3 ps, ``clk_cfg`` 88.5 / 50.1 ps
      - 285.2 / 159.9 ps, 86.2 / 48.0 ps
@@ -337,12 +337,21 @@ every check of revision B's, with port arcs within 1% or 0.5 ps of sign-off's
 (worst +1.08 ps at SS on ``scan_out[1]``, within 1%) and the abstract equal to
 revision B's in outline and signal pins.
 
+Run Y15, release 1.6's ``make signoff`` on a clean checkout of commit
+9cecaef, rebuilt M's DEF equal to run Y13's and signed it off under the
+release bars: SIGNOFF PASS, 30 checks, with the same figures as run Y13
+(record 18 of 18). Sign-off planted M's nine faults for the first time there
+and each was caught: ``skid_valid_unreset`` by an unknown ``msg0_ready``,
+``scan_chain_broken`` by the scan shift check (1 of 16 chains), ``macro_off_place``
+by M's floorplan targets (bank 0's inner half 2 um off its place),
+``gds_m8_strap`` by the GDS layer check, the four bench faults of release 1.1
+by the bench, and M's own ``mem_halves_swapped`` by the ``workload`` run in its
+first frame (operands read back with their words exchanged). M's own checks,
+clock arrival, power groups and hand-off passed again in that run.
+
 What failed or was not run
 --------------------------
 
-- The release 1.6 run, ``make signoff`` on a clean checkout of one commit
-  for all five configurations, has not been made; M's figures above come from
-  runs Y13 and Y14 in the working build.
 - ``clk_core`` arrives 8.2 ps after release 1.1's at SS, 1.8 ps inside the
   bound, and 0.4 ps after it at FF. The trims were chosen on trial layouts
   and hold for this tree only; any change ahead of the tree needs them chosen
@@ -352,11 +361,5 @@ What failed or was not run
 - The alternative floorplan of the plan (a channel through the header rows,
   or between a bank's own halves) was not built, since the chosen channel
   routed without overflow and met every target.
-- Run Y13 was made without the release bars, so sign-off did not plant M's
-  release faults. In a scratch clone the four bench faults of release 1.1
-  and M's own ``mem_halves_swapped`` (every bench run fails, operands read
-  back with their words exchanged) were seen caught, ``skid_valid_unreset``
-  failed the four-state check and ``macro_off_place`` the floorplan targets;
-  ``scan_chain_broken`` and ``gds_m8_strap`` were not run on M.
 - The plan's 2.0 mW per 256x32 macro is an estimate, and sign-off adds it to
   the macro's own Liberty power.

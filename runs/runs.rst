@@ -611,6 +611,16 @@ Area is the die area. Each run has its record beside this file.
      - 0
      - 21,217
      - ``derivative_m.rst``
+   * - Y15
+     - 3
+     - release 1.6, ``make signoff`` of all five configurations on a clean checkout of commit 9cecaef
+     - +156.8, +156.8, +26.0, +155.2 and +156.2 (sign-off)
+     - 0
+     - +7.6, +7.9, +8.5, +6.7 and +7.7 (sign-off)
+     - 0
+     - 0
+     - 21,217 and 21,216
+     - ``make_signoff_release.txt``
 
 Run E is the layout of commit c1c7119: the same flow as run D with the pad
 via on M7 and the header memories 72 nm from the operand memories. It failed
@@ -753,7 +763,7 @@ reset probe, the own checks of the four layouts, the grade's clock arrival,
 the power groups and the three hand-offs. The four sign-offs ran two at a
 time on 7 cores each.
 
-Runs Y0 to Y14 belong to derivative M, revision B's block with each bank's
+Runs Y0 to Y15 belong to derivative M, revision B's block with each bank's
 operand memory in two 256x32 macros in release 1.1's outline and pins, on the
 way to release 1.6. Run Y0 is M's first layout through global route with the
 first-placement paths by class; Y1, Y3, Y6, Y8 and Y12 are whole flows that
@@ -766,5 +776,18 @@ arrived 30 ps early and 29 ps late. Run Y4 gave SIGNOFF PASS with ``clk_core``
 clock slew. Runs Y5 and Y11 are trial layouts in folders of their own, judged
 by sign-off's ``clocks`` and the own tree check alone. Run Y10's own clock
 tree check failed at 62 ps (a gated flop and the header clock pins); its
-hand-off and power groups passed. The release 1.6 run of ``make signoff`` on a
-clean checkout has not been made.
+hand-off and power groups passed.
+
+Run Y15 is release 1.6: ``make signoff`` on a clean checkout of commit 9cecaef
+(252 min 41 s), with an empty home folder and no locked copy of the limits beside
+it, so that ``lock`` was not applicable. The checkout was not changed while it
+ran. The five sign-offs ran three at a time (release 1.1, revision B and the
+grade) and then two (W and M), each on 5 cores, as ``make signoff`` does. The
+run rebuilt the five DEFs equal to those signed off (M's f8b63900...267ce for
+the first time from a clean checkout), passed the bump and pin tables, gave
+SIGNOFF PASS under the release bars for release 1.1 (29 checks, faults 8 of 8),
+revision B (30, faults 9 of 9), W (29, faults 8 of 8) and M (30, faults 9 of 9,
+record 18 of 18 against run Y13), SIGNOFF OPEN for the grade with only its
+pending rows open, and every other check passed: the reset probe, the own
+checks of the five layouts, the grade's and M's clock arrival, the power
+groups of the five and the four hand-offs.

@@ -180,8 +180,12 @@ pairs differ. On the same placement two BUFx4 in series added 63 ps at SS and
      - +4.2
      - 5
 
-The largest distance of a port register from the mean is 31.8 ps, and the
-clock skew over all registers 37.2 ps (22.5 and 10.8 ps in release 1.1).
+The largest distance of a port register from its clock's mean is 31.8 ps,
+at ``clk_cfg``'s reset synchronizer (10.3 ps for ``clk_core``), and the
+clock skew over all registers 37.2 ps (22.5 ps in release 1.1, whose port
+registers lie within 10.8 ps of ``clk_core``'s mean and 2.3 ps of
+``clk_cfg``'s). Sign-off's report of release 1.6's run (run Y15 of the run
+record) gives these figures by clock.
 
 Vt share
 --------

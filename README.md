@@ -20,14 +20,13 @@ clean-checkout run.
 ## Targets and results
 
 Sign-off figures come from runs S and T (release 1.1, revision B), V5 and V6
-(the grade) and X4 (W, `--record` on the layout 27a90396...cf6e12) in the
-[run record](runs/runs.rst), other figures from the runs named. W's hold buffers
-and Vt shares come from the flow's reports of its layout. Run W4 (commit
-c8dcea8) gave the same figures for the three earlier layouts, and run X6, a
-clean checkout of commit b3aeb86 moved to a8d689c during the run, rebuilt all
-four DEFs equal to their release runs'. M's figures come from runs Y13 and Y14
-(`--record` on the layout f8b63900...267ce of the flow at commit ddaacda, the
-same at the head), not yet from a clean-checkout release run.
+(the grade), X4 (W, `--record` on the layout 27a90396...cf6e12) and Y13 (M,
+`--record` on the layout f8b63900...267ce) in the
+[run record](runs/runs.rst), other figures from the runs named. W's and M's hold
+buffers and Vt shares come from the flow's reports of their layouts. Release
+1.6 rests on commit 9cecaef: run Y15, `make signoff` on a clean checkout of it
+(252 min 41 s), rebuilt all five DEFs equal to those signed off, and its sign-off
+figures of the five layouts equal those in the table.
 
 | Target | Limit | Release 1.1 | Revision B | Grade (1.0 GHz) | Derivative W | Derivative M | Run |
 |---|---|---|---|---|---|---|---|
@@ -47,7 +46,7 @@ same at the head), not yet from a clean-checkout release run.
 | Signal wire | | 447,392 um | | 446,421 um | 476,105 um | 467,143 um | S, V5, X4, Y13 |
 | Mean `clk_core` arrival at port registers, SS / FF | grade and M within 10 / 5 ps of release 1.1 | 285.2 / 159.9 ps | unchanged tree | 293.2 / 160.2 ps | 256.4 / 140.3 ps (its own) | 293.5 / 160.3 ps | V2, V5, X4, Y13 |
 | Mean `clk_cfg` arrival, as above | as above | 86.2 / 48.0 ps | unchanged tree | 90.4 / 52.2 ps | 86.4 / 47.2 ps (its own) | 88.5 / 50.1 ps | V2, V5, X4, Y13 |
-| Clock skew, all / port registers, SS | | 22.5 / 10.8 ps | | 37.2 / 31.8 ps | 37.2 / 25.3 ps | 41.0 / 16.9 ps | V2, V5, X4, Y13 |
+| Clock skew at SS: all registers; port registers of `clk_core`, `clk_cfg` | | 22.5; 10.8, 2.3 ps | | 37.2; 10.3, 31.8 ps | 37.2; 25.3, 2.7 ps | 41.0; 16.9, 29.8 ps | Y15 |
 | Layers above M7 in the GDS | none | none | none | none | none | none | `gds-layers` |
 | Spare cells | about 1% of cell area | 74 groups, 70.1 um2, 0.95% | 28 gates in use, 712 tied and open | 74 groups, 814 cells | 74 groups, 814 cells, 0.95% | 74 groups, 814 cells | `spare-cells` |
 | Footprint | release 1.1's ports, pins, pin order, outline | | unchanged | unchanged | its own, 214.110 x 99.090 um, pins by edge | unchanged | `frozen`, V5, W's floorplan targets |
@@ -61,14 +60,13 @@ Closed:
 
 - Specification, interface note and design review, each finding with its test or run (DR15 to DR19 for revision B, DR31 to DR34 for W, DR35 to DR39 for M).
 - Release 1.1's RTL (`ASM_BUFFERS` = 3) and revision B's patched copy pass all 12 bench runs, with 100% of lines and 99.5% of branches covered and mutants 30 of 30 and 19 of 20 caught (revision B in run T). The Murphi models pass (9.0 and 9.5 million states) and fail on each broken rule.
-- SIGNOFF PASS under the release bars for release 1.1 and revision B (runs T, V6, W4, X6) and W (run X6, faults 8 of 8). M gives SIGNOFF PASS without the release bars (run Y13, 30 checks), so sign-off has not planted its release faults; `scan_chain_broken` and `gds_m8_strap` have not been run on M. The grade passes all but its pending rows (runs V5, W4, faults 8 of 8 in V5b and W4).
-- Each released layout rebuilds equal to its release DEF (`make release-1.1-check`, `revb-check`, `grade-check`, `wide-check`), also after M's changes to the constraints and the tree step (clean clones of commits 1606420 to ddaacda). The RTL is frozen at commit 32fbceb, and the die at 127.98 x 165.78 um but for W.
-- Own checks of all five layouts (M in run Y14), with a shift hold check on 12,145 of 12,145 scan inputs (runs W2, X5), and the testbench lock of all four configurations.
-- Hand-off views of revision B, the grade, W and M, each checked against its layout, with port arcs within 1% or 0.5 ps of sign-off's and the shift constraints timing all 1,646 ports (runs U, W3, X5, Y14). M's abstract equals revision B's in outline and signal pins.
+- SIGNOFF PASS under the release bars for release 1.1 and revision B (runs T, V6, W4, X6, Y15), W (runs X6, Y15, faults 8 of 8) and M (run Y15, faults 9 of 9, M's own `mem_halves_swapped` among them). The grade passes all but its pending rows (runs V5, W4, Y15, faults 8 of 8).
+- Each released layout rebuilds equal to its release DEF (`make release-1.1-check`, `revb-check`, `grade-check`, `wide-check`, `mem-check`; run Y15 on a clean checkout of commit 9cecaef). The RTL is frozen at commit 32fbceb, and the die at 127.98 x 165.78 um but for W.
+- Own checks of all five layouts (run Y15), with a shift hold check on 12,145 of 12,145 scan inputs, and the testbench lock of all five configurations.
+- Hand-off views of revision B, the grade, W and M, each checked against its layout, with port arcs within 1% or 0.5 ps of sign-off's and the shift constraints timing all 1,646 ports (runs U, W3, X5, Y14, Y15). M's abstract equals revision B's in outline and signal pins.
 
 Open or estimated:
 
-- Derivative M has no clean-checkout release run yet: its figures come from runs Y13 and Y14 in a working build, and release 1.6 (`make signoff` of all five configurations on one commit) has not been run.
 - M's `clk_core` arrives 8.2 ps after release 1.1's at SS (bound 10 ps) and 0.4 ps after at FF. Its root trims were chosen on trial layouts and must be chosen again after any change ahead of the tree (`make mem-clock-arrival` fails on drift).
 - M has 506 hold buffers against release 1.1's 431, and its setup margin is 6.2 ps over the target (worst path in `u_reg_core`, as in release 1.1).
 - W's bank queues sit between the ingress and their banks (banks 0 and 1 at x = 86 um, 2 and 3 at 115 um) and `reg_core` at the west (21.8, 44.9 um), not where planned. Nothing is fenced, and both met timing.
@@ -102,7 +100,7 @@ folder.
 | `make signoff` | All five layouts, DEF, bump and pin checks, sign-offs (three and then two at a time), own checks, reset probe, clock arrival and hand-off views |
 
 Other targets are `make signoff-record`, `handoff`, `handoff-1g`, `handoff-wide`, `handoff-mem`,
-`signoff-run-mem`, `own-checks-mem`, `mem-clock-arrival`, `mem-first-paths`, `mem-bumps-check`, `mem-pins-check`,
+`mem-check`, `signoff-run-mem`, `own-checks-mem`, `mem-clock-arrival`, `mem-first-paths`, `mem-bumps-check`, `mem-pins-check`,
 `reports`, `power-groups`, `port-timing`, `shift-libs`, `reset-probe` and
 `model` (not in CI). The other documents are in [doc/](doc/) and the run
 records in [runs/](runs/).
