@@ -271,7 +271,7 @@ TRIAL_PLAN ?= flow/bump_sources.tcl
 TRIAL_MACRO_MW ?= fakeram_256x64 3.5 fakeregfile_64x64 2.5
 
 # A setting comes from the environment or else from the configuration's flow settings.
-TRIAL_SETTINGS := GRID_M6_PITCH GRID_SPINE_STRAPS GRID_SPINE_OUTER_STRAPS GRID_CROSS_STRAPS GRID_COLUMN_STRAPS \
+TRIAL_SETTINGS := GRID_M6_PITCH GRID_SPINE_STRAPS GRID_SPINE_OUTER_STRAPS GRID_SPINE_INNER_STRAPS GRID_CROSS_STRAPS GRID_COLUMN_STRAPS \
 	GRID_BUNDLE_STRAPS GRID_M6_ROW_STRAPS MACRO_ROWS_HALO_Y
 trial_setting = $(or $($(1)),$(shell sed -n 's/^export $(1) ?\?= //p' $(FLOW_CONFIG)))
 trial_env = $(foreach setting,$(TRIAL_SETTINGS),$(if $(call trial_setting,$(setting)),$(setting)="$(call trial_setting,$(setting))"))
@@ -285,6 +285,26 @@ grid-trial:
 		openroad -threads 4 -exit -no_init -no_splash flow/grid_trial.tcl > $(BUILD)/grid_trials/$(TRIAL).log 2>&1 || \
 		{ echo "FAIL grid_trial: see $(BUILD)/grid_trials/$(TRIAL).log"; exit 1; }
 	@cat $(BUILD)/grid_trials/$(TRIAL).txt
+
+# CLOCK TRIALS
+# The mean clock arrival at the port registers of this configuration's routed layout,
+# timed with sign-off's parasitics of each corner (CLOCK_TRIAL_PARASITICS, the
+# parasitics folder of a signoff run --only parasitics on that layout). It compares
+# root cells and trims of trial layouts; only the differences between two layouts
+# count (flow/clock_trial.tcl). Run another configuration's as make grade-clock-trial.
+CLOCK_TRIAL_PARASITICS ?= $(SIGNOFF_DIR)/ade/parasitics
+
+.PHONY: clock-trial
+clock-trial:
+	@for corner in SS FF; do \
+		if [ $$corner = SS ]; then libraries="$(call orfs_value,SLOW_LIB_FILES)"; \
+		else libraries="$(call orfs_value,FAST_LIB_FILES)"; fi; \
+		env TRIAL_CORNER=$$corner TRIAL_LIBS="$$libraries" TRIAL_LEFS="$(check_lefs)" TRIAL_DEF=$(FINAL_DIR)/ade.def \
+			TRIAL_SDC=$(SDC) TRIAL_SPEF=$(CLOCK_TRIAL_PARASITICS)/$$corner.spef \
+			openroad -threads 4 -exit -no_init -no_splash flow/clock_trial.tcl > $(FLOW_DIR)/clock_trial_$$corner.log 2>&1; \
+		grep -E '^(clock_trial|FAIL)' $(FLOW_DIR)/clock_trial_$$corner.log || { echo "FAIL clock_trial: see $(FLOW_DIR)/clock_trial_$$corner.log"; exit 1; }; \
+		if grep -q '^FAIL' $(FLOW_DIR)/clock_trial_$$corner.log; then exit 1; fi; \
+	done
 
 include flow/revb.mk
 include flow/grade.mk

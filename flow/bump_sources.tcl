@@ -10,6 +10,7 @@ namespace eval bump {
     variable track_pitch 0.064
     variable spine_straps 4
     variable spine_outer_straps 4
+    variable spine_inner_straps 0
     variable column_straps 1
     variable cross_straps 8
 }
@@ -24,7 +25,8 @@ proc bump::snap_to_track {x die_xl} {
 # Columns step 15 um from the die's vertical centre line, VDD west of it and VSS east, then alternating.
 # The four columns nearest the centre line carry the wide bundles, since the macro spine draws most of the current.
 # The two spine bundles grow away from the centre line by spine_outer_straps, since the straps of the other rail over
-# the header macros fill the space between them. Every strap stays within 7.5 um of its column's centre.
+# the header macros fill the space between them. The two outer spine columns grow toward the centre line by
+# spine_inner_straps, under the other rail's spine bundle. Every strap stays within 7.5 um of its column's centre.
 # Each column is {net centre {strap centres}}; every strap lies on an M7 track and inside the core.
 proc bump::columns {die_xl die_xh core_xl core_xh} {
     variable column_step
@@ -32,6 +34,7 @@ proc bump::columns {die_xl die_xh core_xl core_xh} {
     variable strap_step
     variable spine_straps
     variable spine_outer_straps
+    variable spine_inner_straps
     variable column_straps
     set middle [expr {($die_xl + $die_xh) / 2.0}]
     set first [expr {int(floor(($core_xl - $middle) / $column_step)) - 1}]
@@ -51,6 +54,13 @@ proc bump::columns {die_xl die_xh core_xl core_xh} {
                 set straps [linsert $straps 0 [expr {$west - $strap * $strap_step}]]
             } elseif {$step == 1} {
                 lappend straps [expr {[lindex $straps end] + $strap_step}]
+            }
+        }
+        for {set strap 1} {$strap <= $spine_inner_straps} {incr strap} {
+            if {$step == -1} {
+                lappend straps [expr {[lindex $straps end] + $strap_step}]
+            } elseif {$step == 2} {
+                set straps [linsert $straps 0 [expr {[lindex $straps 0] - $strap_step}]]
             }
         }
         if {[lindex $straps 0] - $strap_width / 2.0 < $core_xl || [lindex $straps end] + $strap_width / 2.0 > $core_xh} {

@@ -42,10 +42,14 @@ export PDN_TCL = $(DESIGN_DIR)/pdn_1g.tcl
 # At 1.0 GHz the product's grid drops about 17 mV at a header memory, most of it
 # across M6 between the spine bundles and the header and along the spine bundles to
 # bumps 60 um apart. M6 pairs at a third of the pitch and spine bundles of twelve
-# straps take it under the grade's share. M6 pairs at 1.35 um gained 0.7 mV more on
-# VSS but slowed the clock tree by 26 ps at SS.
+# straps take it under the grade's share. The VSS drop then peaks under the VDD spine
+# bundle at the VDD bump, 30 um from the VSS bump rows: the two outer spine columns
+# grow four straps toward the centre line, which takes about 2 mV off VSS and 1 mV off
+# VDD in a grid trial. M6 pairs at 1.35 um gained 0.7 mV on VSS but slowed the clock
+# tree by 26 ps at SS.
 export GRID_SPINE_STRAPS ?= 4
 export GRID_SPINE_OUTER_STRAPS ?= 8
+export GRID_SPINE_INNER_STRAPS ?= 4
 export GRID_CROSS_STRAPS ?= 8
 export GRID_M6_PITCH ?= 1.8
 export POST_PDN_TCL = $(DESIGN_DIR)/supply_check.tcl
@@ -79,10 +83,15 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(DESIGN_DIR)/cts_1g.tcl
 # The chip balances its tree to the product's (revision B's) mean clock arrival at
 # the port registers. The register port's clock gets a flat tree and a buffer at its
-# root. Over the grid of the shared bump array clk_core needs no trim: with a BUFx8
-# at its root it arrived 18 ps late at SS.
+# root. Over the grid of the shared bump array, with the outer spine columns' straps,
+# clk_core arrived 8.7 ps before revision B's at SS and 5.2 ps at FF without a trim;
+# a BUFx4f at its root makes up the difference. With a BUFx24 as the tree's first
+# buffer it came out 11 ps early, and with both a BUFx24 and a trim 10 ps late.
 export CLOCK_FLAT_TREE ?= clk_cfg BUFx16f_ASAP7_75t_R
-export CLOCK_ROOT_TRIM ?= clk_cfg BUFx6f_ASAP7_75t_R
+export CLOCK_ROOT_TRIM ?= clk_cfg BUFx6f_ASAP7_75t_R clk_core BUFx4f_ASAP7_75t_R
+# The register port's request gate drives 39 registers, which reached 64 ps of slew at
+# SS over the denser M6: a gate of the flat tree with more than 32 is copied.
+export CLOCK_FLAT_GATE_SINKS ?= 32
 # The flow unsets SDC_FILE before this stage, so the constraints reach cts.tcl under a name of their own.
 export FLOW_SDC_FILE = $(SDC_FILE)
 # The chains are stitched again along the built tree, ahead of the repair.

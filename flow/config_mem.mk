@@ -80,12 +80,15 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(DESIGN_DIR)/cts_1g.tcl
 # The chip balances its tree to the product's (revision B's) mean clock arrival at
 # the port registers. The register port's clock gets a flat tree and a buffer at its
-# root, as in the 1.0 GHz grade. Over the denser M6 of the shared bump array's grid
-# clk_core arrived 35 ps late at SS with a BUFx10 trim and a BUFx24 first tree buffer,
-# and without either it arrives 16.5 ps late at SS and 1.7 ps at FF, over the 10 ps
-# bound at SS, so its root must be chosen again.
+# root, as in the 1.0 GHz grade, and its request gate is copied as in the grade.
+# Over the denser M6 of the shared bump array's grid, clk_core's tree has one level
+# more than revision B's on most paths. It arrives late at SS and on time at FF, since
+# the extra stage's cell delay grows at SS. The first tree buffer stands in line
+# below the port, so the port's wire runs straight.
 export CLOCK_FLAT_TREE ?= clk_cfg BUFx16f_ASAP7_75t_R
 export CLOCK_ROOT_TRIM ?= clk_cfg BUFx6f_ASAP7_75t_R
+export CLOCK_FLAT_GATE_SINKS ?= 32
+export CLOCK_ROOT_PLACE ?= clk_core below
 # The flow unsets SDC_FILE before this stage, so the constraints reach cts.tcl under a name of their own.
 export FLOW_SDC_FILE = $(SDC_FILE)
 # The chains are stitched again along the built tree, ahead of the repair.

@@ -33,15 +33,15 @@ grade-%: grade-sources FORCE
 GRADE_FINAL_DIR := $(GRADE_DIR)/final
 
 # SIGNED-OFF LAYOUT
-# make grade-final must build the grade's DEF again byte for byte, the one signed off in run Z4
-GRADE_DEF_SHA256 := 9403691510799aaf86ca3e5f7903ca02077a9d6ff5a7b94c599e7bf8f75ce04e
+# make grade-final must build the grade's DEF again byte for byte, the one signed off in run Z6
+GRADE_DEF_SHA256 := 759a651f2fd95d6d1bf33de0cc948f980eeb258198091a90d88bfa9267bb0c20
 
 .PHONY: grade-check
 grade-check: grade-final
 	@sum=$$(sha256sum $(GRADE_FINAL_DIR)/ade.def | cut -d' ' -f1); \
 	if [ "$$sum" = "$(GRADE_DEF_SHA256)" ]; then \
-		echo "PASS grade_def: $(GRADE_FINAL_DIR)/ade.def equals the DEF signed off in run Z4 ($$sum)"; \
-	else echo "FAIL grade_def: $(GRADE_FINAL_DIR)/ade.def has $$sum, the DEF signed off in run Z4 has $(GRADE_DEF_SHA256)"; exit 1; fi
+		echo "PASS grade_def: $(GRADE_FINAL_DIR)/ade.def equals the DEF signed off in run Z6 ($$sum)"; \
+	else echo "FAIL grade_def: $(GRADE_FINAL_DIR)/ade.def has $$sum, the DEF signed off in run Z6 has $(GRADE_DEF_SHA256)"; exit 1; fi
 GRADE_PLACED_DEF := $(GRADE_DIR)/flow/ade_placed.def
 
 .PHONY: grade-placed-def
@@ -57,6 +57,7 @@ GRADE_BUMPS := signoff/ade_1g_bumps.toml
 grid_setting = $(shell sed -n 's/^export $(1) ?= //p' $(GRADE_CONFIG))
 GRADE_BUMP_PLAN = env GRID_SPINE_STRAPS=$(call grid_setting,GRID_SPINE_STRAPS) \
 	GRID_SPINE_OUTER_STRAPS=$(call grid_setting,GRID_SPINE_OUTER_STRAPS) \
+	GRID_SPINE_INNER_STRAPS=$(or $(call grid_setting,GRID_SPINE_INNER_STRAPS),0) \
 	GRID_CROSS_STRAPS=$(call grid_setting,GRID_CROSS_STRAPS) tclsh flow/bump_plan_1g.tcl
 
 .PHONY: grade-bumps grade-bumps-check

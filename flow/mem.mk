@@ -48,16 +48,16 @@ mem-%: mem-sources FORCE
 
 MEM_FINAL_DIR := $(MEM_DIR)/final
 
-# The layout signed off in run Z4, which make mem-final must build again byte for byte
-MEM_DEF_SHA256 := 6442749ad1d4d4386e20854a58e46f6b4236550642a5b9244009e34e5579458b
+# The layout signed off in run Z5, which make mem-final must build again byte for byte
+MEM_DEF_SHA256 := 6265ec8fc8e2c4974a72d0e87d086f9b1750c34b4215f896d6cdeca4f44e2b98
 
 .PHONY: mem-check
 mem-check: mem-sources
 	$(MEM_MAKE) final
 	@sum=$$(sha256sum $(MEM_FINAL_DIR)/ade.def | cut -d' ' -f1); \
 	if [ "$$sum" = "$(MEM_DEF_SHA256)" ]; then \
-		echo "PASS mem_def: $(MEM_FINAL_DIR)/ade.def equals the DEF signed off in run Z4 ($$sum)"; \
-	else echo "FAIL mem_def: $(MEM_FINAL_DIR)/ade.def has $$sum, the DEF signed off in run Z4 has $(MEM_DEF_SHA256)"; exit 1; fi
+		echo "PASS mem_def: $(MEM_FINAL_DIR)/ade.def equals the DEF signed off in run Z5 ($$sum)"; \
+	else echo "FAIL mem_def: $(MEM_FINAL_DIR)/ade.def has $$sum, the DEF signed off in run Z5 has $(MEM_DEF_SHA256)"; exit 1; fi
 MEM_PLACED_DEF := $(MEM_DIR)/flow/ade_placed.def
 
 .PHONY: mem-placed-def mem-file mem-first-paths mem-placed-picture
@@ -99,6 +99,7 @@ MEM_BUMPS := signoff/ade_mem_bumps.toml
 mem_grid_setting = $(shell sed -n 's/^export $(1) ?= //p' $(MEM_CONFIG))
 MEM_BUMP_PLAN = env GRID_SPINE_STRAPS=$(call mem_grid_setting,GRID_SPINE_STRAPS) \
 	GRID_SPINE_OUTER_STRAPS=$(call mem_grid_setting,GRID_SPINE_OUTER_STRAPS) \
+	GRID_SPINE_INNER_STRAPS=$(or $(call mem_grid_setting,GRID_SPINE_INNER_STRAPS),0) \
 	GRID_CROSS_STRAPS=$(call mem_grid_setting,GRID_CROSS_STRAPS) tclsh flow/bump_plan_1g.tcl
 
 .PHONY: mem-bumps mem-bumps-check
