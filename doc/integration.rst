@@ -6,8 +6,9 @@ and 165.78 um tall, uses M1 to M7 of the reduced ASAP7 stack and leaves no routi
 over is revision B's, which adds the holding register bits of ``STATUS`` and the ``REVISION`` register to release 1.1
 (see Revision B). It is laid out from its RTL with release 1.1's flow, for a bump array of both rails at a 30 um
 pitch (see Power), and signed off in run Z4; it is not yet released. The clock arrival and power figures below are
-run Z4's. The port timing, the hand-off views and their figures are those of release 1.6's layouts (runs O, S, T and
-U), in which revision B was a metal-only change of release 1.1, and have not been made again. The pins, pin order,
+run Z4's, the port timing is that layout's (run Z5), and its hand-off views passed every check of ``make handoff``
+(run Z4). The comparison of old and new views under Timing of the views is that of release 1.6's layouts (runs T and
+U), in which revision B was a metal-only change of release 1.1. The pins, pin order,
 port budgets and outline are release 1.0's (run H). It hands off copies of the sequential libraries for shift mode,
 and shift constraints that refer to sign-off's registers (see Shift mode and the sequential libraries).
 
@@ -151,9 +152,10 @@ by ``BUFx4_ASAP7_75t_R`` and outputs drive 4 fF.
 The slacks below are the block's own, at the registers next to each group of ports. ``make port-timing`` takes them
 from the final DEF with the libraries of one corner in each OpenROAD session, sign-off's parasitics of that corner and
 ``constraints/ade_func.sdc``, as the worst path from each group of inputs and to each group of outputs
-(``flow/report_ports.tcl``). The figures are those of run O's parasitics.
+(``flow/report_ports.tcl``). The figures are those of revision B's layout of run Z4 with that run's parasitics (run
+Z5).
 
-.. list-table:: Port slack in function mode, run O (ps)
+.. list-table:: Port slack in function mode, revision B, run Z5 (ps)
    :header-rows: 1
 
    * - Ports
@@ -164,66 +166,65 @@ from the final DEF with the libraries of one corner in each OpenROAD session, si
      - Hold, FF
    * - ``msg0_*``, ``msg1_*`` in
      - 470
-     - 270.7
-     - 472.5
-     - 44.1
-     - 8.5
+     - 169.2
+     - 423.1
+     - 40.4
+     - 9.0
    * - ``msg0_ready``, ``msg1_ready``
      - 470
-     - 424.3
-     - 537.9
-     - 144.8
-     - 62.4
+     - 376.8
+     - 516.1
+     - 145.1
+     - 60.8
    * - ``core_credit``
      - 530
-     - 380.2
-     - 496.4
-     - 22.9
-     - 7.6
+     - 395.5
+     - 502.0
+     - 41.3
+     - 11.0
    * - ``dsp*``
      - 590
-     - 323.8
-     - 441.0
-     - 106.8
-     - 51.3
+     - 303.3
+     - 442.6
+     - 114.6
+     - 51.8
    * - ``cfg_req``, ``cfg_write``, ``cfg_addr``, ``cfg_wdata``
      - 2000
-     - 2768.3
-     - 2864.6
-     - 30.9
-     - 9.6
+     - 2761.2
+     - 2861.5
+     - 30.1
+     - 9.4
    * - ``cfg_ack``, ``cfg_rdata``
      - 2000
-     - 2778.4
-     - 2880.9
-     - 95.2
-     - 41.7
+     - 2787.4
+     - 2873.9
+     - 102.4
+     - 44.3
    * - ``scan_in``
      - 470.4, chain 15 2000
-     - 333.8
-     - 493.9
-     - 41.0
-     - 14.8
+     - 321.5
+     - 505.6
+     - 34.6
+     - 11.7
    * - ``scan_out``
      - 470.4, chain 15 2000
-     - 263.8
-     - 468.4
-     - 122.3
-     - 57.2
+     - 255.5
+     - 476.0
+     - 124.7
+     - 56.5
    * - ``rst_core_n``, ``rst_cfg_n``
      - bounded to 1176
-     - 1117.0
-     - 1144.5
+     - 1113.7
+     - 1144.7
      - not checked
      - not checked
 
-The worst setup at SS is ``msg1_valid`` into the ingress head entry. The worst hold at a port is ``core_credit[3]``
-into the allocator's ``credit_return[3]``, 7.6 ps at FF, which is also the worst hold of the block (sign-off, run O,
-both modes). The post-route repair holds every end to at
-least the flow's hold margin of 5 ps at sign-off, so that chip-level flat timing, which reads hold inside a block a few
-ps worse than the block alone, keeps a margin. A hold miss in the chip's flat run at an input port can be mended with
-delay on the chip's side of the pin, since the budgets assume a minimum input delay of 0 ps. An internal path can only
-be mended in the block.
+The worst setup at SS is ``msg0_valid`` into the enable of the ingress head entry's clock gate. The worst hold at a
+port is ``msg0_operand[25]`` into the ingress second entry, 9.0 ps at FF; the worst hold of the block is 7.8 ps at FF
+(sign-off, run Z4, both modes). The post-route repair holds every end to at least the flow's hold margin of 5 ps at
+sign-off, so that chip-level flat timing, which reads hold inside a block a few ps worse than the block alone, keeps a
+margin. A hold miss in the chip's flat run at an input port can be mended with delay on the chip's side of the pin,
+since the budgets assume a minimum input delay of 0 ps. An internal path can only be mended in the block.
 
 Modes and scan shift
 --------------------
@@ -328,8 +329,11 @@ B was a metal-only change of release 1.1 on 28 spare gates (``eco/revb_patch.tsv
 
 The 1.0 GHz grade (release 1.3) is a second layout of revision B's function that drops into the same place. Its die,
 pins, pin shapes, edges and order are release 1.1's (sign-off's frozen check against release 1.1's DEF, and
-``make abstract-compare`` of its abstract against revision B's, run V6), and so are its M7 supply straps and bump
-plan. Inside the outline the cells, placement, clock trees, grid below M7 and routing are its own. Its views are
+``make abstract-compare`` of its abstract against revision B's, run V6), and so is its bump plan. Its M7 supply
+straps, 30 for each rail, lie under the same bump columns, with spine bundles of twelve straps against eight and four
+more straps at each outer spine column toward the centre line (strap centres VSS 43.28 to 45.39 um and VDD 82.64 to
+84.75 um), all within 7.5 um of their bumps. Inside the outline the cells, placement, clock trees, grid below M7 and
+routing are its own. Its views are
 built by ``make handoff-1g`` into ``build/handoff_1g/`` with the same names and checks as revision B's.
 
 What differs for the chip:
@@ -357,21 +361,21 @@ What differs for the chip:
      - 72.0 ns
    * - Workload power (TT)
      - 61.284 mW (revision B, run Z4)
-     - 71.820 mW (run Z4)
+     - 71.782 mW (run Z6)
    * - Drop on VDD, left to the chip
      - 14.8 mV (2.12%), 2.7 mV (run Z4)
-     - 13.8 mV (1.98%), 3.7 mV (run Z4)
+     - 12.6 mV (1.80%), 4.9 mV (run Z6)
    * - Drop on VSS, left to the chip
      - 15.0 mV (2.14%), 2.5 mV (run Z4)
-     - 14.7 mV (2.10%), 2.8 mV (run Z4)
+     - 12.8 mV (1.83%), 4.7 mV (run Z6)
 
 The chip's own drop up to the bumps carries the grade's 17% more current, about 3.2 mV on VDD and 2.9 mV on VSS. The
-grade's share leaves room for it on VDD, and on VSS 0.1 mV less than that, which stays open. The grade's grid has M6
-pairs at 1.8 um, a third of the platform's pitch, and spine bundles of twelve M7 straps against the product's eight.
-The bumps are the product's.
+grade's share leaves room for it on both rails. The grade's grid has M6 pairs at 1.8 um, a third of the platform's
+pitch, spine bundles of twelve M7 straps against the product's eight, and the four straps above at the outer spine
+columns. The bumps are the product's.
 
 The grade's trees are built to revision B's clock arrival at the port registers, so the chip's tree balanced for the
-850 MHz product serves the grade too (sign-off's ``clock_arrival`` figures, run Z4):
+850 MHz product serves the grade too (sign-off's ``clock_arrival`` figures, runs Z4 and Z6):
 
 .. list-table::
    :header-rows: 1
@@ -381,10 +385,10 @@ The grade's trees are built to revision B's clock arrival at the port registers,
      - Grade, SS / FF (ps)
    * - ``clk_core``
      - 265.8 / 150.5
-     - 273.2 / 151.8
+     - 270.9 / 151.3
    * - ``clk_cfg``
      - 98.3 / 53.8
-     - 96.0 / 54.7
+     - 90.7 / 53.0
 
 ``make grade-clock-arrival`` holds each within 10 ps at SS and 5 ps at FF in ``make signoff``. The register port, the
 modes, scan shift through 16 chains, the spare cells (74 groups, placed by the same plan) and the estimates below are
@@ -497,10 +501,10 @@ What changes for the chip:
      - 12: four ``fakeregfile_64x64`` and eight ``fakeram7_256x32`` (351 um2 each, the same macro area)
      - 8: four ``fakeregfile_64x64`` and four ``fakeram_256x64``
    * - Workload power (TT)
-     - 73.217 mW (run Z4)
+     - 73.191 mW (run Z5)
      - 61.284 mW (revision B)
    * - Drop on VDD, left to the chip of 17.5 mV
-     - 12.4 mV (1.77%) at bank 1's header macro, 5.1 mV
+     - 12.4 mV (1.76%) at bank 1's header macro, 5.1 mV
      - 14.8 mV (2.12%), 2.7 mV
    * - Drop on VSS, left to the chip of 17.5 mV
      - 12.6 mV (1.80%) at bank 2's header macro, 4.9 mV
@@ -513,11 +517,13 @@ What changes for the chip:
 The block draws about 19% more current than release 1.1 in sign-off's terms: each 256x32 half has the same Liberty
 power as a 256x64 macro (1.345 pJ per clock edge and 128.9 uW of leakage) plus the specification's 2.0 mW estimate.
 The chip's own drop up to the bumps rises with it, from 2.7 and 2.5 mV to about 3.2 and 3.0 mV, which the share
-above still covers. M's grid has the grade's M6 pairs at 1.8 um and spine bundles of twelve M7 straps.
+above still covers. M's grid has the grade's M6 pairs at 1.8 um and spine bundles of twelve M7 straps, and the drop
+figures above are run Z5's.
 
-Clock arrival at the port registers (sign-off's ``clock_arrival`` figures, run Z4), which ``make
+Clock arrival at the port registers (sign-off's ``clock_arrival`` figures, run Z5), which ``make
 mem-clock-arrival`` holds within 10 ps at SS and 5 ps at FF of revision B's, so that the chip's trees balanced to the
-product serve M. ``clk_core`` arrives 16.5 ps late at SS, so M's root trim must be chosen again:
+product serve M. M's ``clk_core`` tree has one level more than revision B's on most paths, and its first buffer stands
+in line below the ``clk_core`` pin, so that the port's wire runs straight:
 
 .. list-table::
    :header-rows: 1
@@ -526,10 +532,10 @@ product serve M. ``clk_core`` arrives 16.5 ps late at SS, so M's root trim must 
      - M, SS / FF (ps)
      - Revision B, SS / FF (ps)
    * - ``clk_core``
-     - 282.3 / 152.3
+     - 273.1 / 148.9
      - 265.8 / 150.5
    * - ``clk_cfg``
-     - 92.6 / 52.2
+     - 90.6 / 52.1
      - 98.3 / 53.8
 
 Pins, bumps (``signoff/ade_mem_bumps.toml``, the product's 12 bumps a rail, with 54 source points a rail on M's
@@ -986,10 +992,10 @@ Check of the views
 ------------------
 
 ``make handoff-check`` holds the views to the final layout. It reads both timing views with OpenSTA's
-``read_liberty`` and fails on any fault, and also when it cannot run. The clean-checkout ``make signoff`` of run T, on
-revision B's views, gave:
+``read_liberty`` and fails on any fault, and also when it cannot run. ``make handoff`` on revision B's layout of run
+Z4 gave:
 
-.. list-table:: Hand-off check, run T
+.. list-table:: Hand-off check, run Z4
    :header-rows: 1
 
    * - Check
@@ -1006,7 +1012,7 @@ revision B's views, gave:
      - 1648 pins (688 east M4, 680 east M6, 77 north M5, 33 south M5, 86 west M4, 84 west M6), pass
    * - ``abstract_supplies``
      - VDD and VSS as the layout's M7 straps
-     - 18 and 18, pass
+     - 22 and 22, pass
    * - ``liberty_read_ss``, ``liberty_read_ff``
      - each view read by OpenSTA
      - pass
@@ -1015,7 +1021,10 @@ revision B's views, gave:
      - 1648 ports, pass
    * - ``corners``
      - ``dsp0_valid`` clock-to-output larger at SS than at FF
-     - 454.5 ps against 249.6 ps, pass (release 1.1's views in run P: 446.8 and 242.2 ps)
+     - 432.8 ps against 232.0 ps, pass (release 1.6's views in run T: 454.5 and 249.6 ps)
+   * - ``view_ports_ss``, ``view_ports_ff``
+     - every port of the views within 1% or 0.5 ps of sign-off's parasitics
+     - 3286 figures each, worst ``scan_out[10]`` +0.93 ps at SS and ``scan_out[14]`` +0.49 ps at FF, pass
 
 Since runs U, ``make handoff-check`` also runs ``view_ports`` at SS and then at FF (see Timing of the views). It
 reads sign-off's parasitics of the same layout from ``HANDOFF_SIGNOFF_PARASITICS`` and fails when they are missing.

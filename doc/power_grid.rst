@@ -204,9 +204,14 @@ At 1.0 GHz every dynamic term rises by about 18%. The chip's own drop up to the 
 grade keeps the chip's share only below 14.3 mV on VDD and 14.6 mV on VSS (the product leaves the chip 2.7 and
 2.5 mV). The grade's grid (``flow/pdn_1g.tcl``) keeps the bump plan and the M7 columns of this one. Its M6 pairs stand
 at 1.8 um, a third of the platform's pitch, and its spine bundles have twelve straps, eight of them away from the
-centre line. Derivative M uses the same settings.
+centre line. Derivative M uses these settings but not the straps below. With them alone the VSS drop peaks under the
+VDD spine bundle at the VDD bump, 30 um from the VSS bump rows and 10 um across M6 from the VSS column at 41.5 um, so
+the grade's two outer spine
+columns (VSS at 41.5 um, VDD at 86.5 um) carry four more straps each, toward the centre line
+(``GRID_SPINE_INNER_STRAPS``). In a grid trial on the grade's earlier layout they took 2.0 mV off VSS and 1.2 mV off
+VDD (run record, Bump pitch).
 
-.. list-table:: Grade, sign-off figures at 1.0 GHz power (run Z4)
+.. list-table:: Grade, sign-off figures at 1.0 GHz power (run Z6)
    :header-rows: 1
 
    * - Rail
@@ -214,18 +219,14 @@ centre line. Derivative M uses the same settings.
      - Grade's target
      - Worst instance
    * - VDD
-     - 13.8 mV (1.98%)
+     - 12.6 mV (1.80%)
      - 14.3 mV (2.04%)
      - header macro of bank 1
    * - VSS
-     - 14.7 mV (2.10%)
+     - 12.8 mV (1.83%)
      - 14.6 mV (2.08%)
-     - SRAM clock buffer west of the VDD spine bundle
+     - header macro of bank 2
 
-The VSS drop is 0.1 mV over the grade's target, at a cell 11 um from the nearest VSS column and 30 um along it from
-the nearest VSS bump. With M6 pairs at 1.35 um the grid trial read 12.4 and 13.9 mV on the grade's first layout, but
-the tree over the denser M6 arrived 26 ps later at SS, too far for the root trims (run record, Bump pitch). The miss
-stays open.
 ``make grade-bumps`` writes the grade's sources (``signoff/ade_1g_bumps.toml``) from its DEF with
 ``flow/bump_plan_1g.tcl``, and ``make grade-bumps-check`` holds the committed file to it and its bumps to the
 product's.

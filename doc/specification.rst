@@ -537,11 +537,14 @@ engine's behaviour is the same at both grades.
 
 The chip balances its clock tree to the product's (revision B's) mean arrival
 at the port registers, so the grade's trees are built to it: ``clk_cfg`` gets
-a flat tree with one buffer beside its port and a buffer at its root
+a flat tree with one buffer beside its port and a buffer at its root, a clock
+gate of that tree with more than 32 registers is copied, each copy taking an
+equal share of them, and ``clk_core`` gets a BUFx4f at its root
 (``flow/cts_1g.tcl``). The grade's grid sets the M6 pairs at 1.8 um, a third
-of the platform's pitch, and its spine bundles have twelve M7 straps
-(``flow/pdn_1g.tcl``), to keep the chip's share of the drop at 1.0 GHz. The
-run record of the grade gives the paths, the changes and the figures.
+of the platform's pitch, its spine bundles have twelve M7 straps, and the two
+outer spine columns four more toward the centre line (``flow/pdn_1g.tcl``,
+``flow/bump_sources.tcl``), to keep the chip's share of the drop at 1.0 GHz.
+The run record of the grade gives the paths, the changes and the figures.
 
 Derivative W
 ~~~~~~~~~~~~
@@ -608,14 +611,17 @@ mem-floorplan-targets``).
   (``flow/pins_release_1_1.tsv``). The outer halves stand at least 4.2 um from
   the nearest north and south edge pin (``clk_core`` and ``scan_en``).
 - Grid: the product's stack and bumps, with the M6 pairs at 1.8 um and spine
-  bundles of twelve M7 straps, as in the 1.0 GHz grade. M's target for the
+  bundles of twelve M7 straps, as in the 1.0 GHz grade, but without the
+  grade's four more straps at the outer spine columns. M's target for the
   static drop is 14.3 mV on VDD and 14.5 mV on VSS, since the block draws
   about 73 mW in sign-off's terms.
 - Clocks: the two halves of a bank share one clock buffer on the outer half's
   side and are clocked about 20 ps before their registers. The register port's
-  clock gets a flat tree and a root trim, as in the grade, so that the mean
-  arrival at the port registers stays within 10 ps at SS and 5 ps at FF of
-  revision B's (``make mem-clock-arrival``).
+  clock gets a flat tree, a root trim and the copied request gate, as in the
+  grade, and the first buffer of ``clk_core``'s tree stands in line below the
+  ``clk_core`` pin, so that the mean arrival at the port registers stays
+  within 10 ps at SS and 5 ps at FF of revision B's (``make
+  mem-clock-arrival``).
 
 Power grid
 ----------

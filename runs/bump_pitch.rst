@@ -213,22 +213,102 @@ grade's tree beyond its root trims. The grade's miss stays open.
 
 Own checks on run Z4's output (``make own-checks`` and its per-configuration targets): scan shift, the four-state
 checks, Vt mix, GDS layers, the clock tree (flop and macro clock pins at most 60 ps at SS), scan hold and spare cells
-passed on release 1.1, revision B and W, and on the grade all but the clock tree. On M all passed but the clock tree, where one flop clock pin of ``clk_core`` reaches 63 ps at SS. Revision B's
+passed on release 1.1, revision B and W, and on the grade all but the clock tree. On M all passed but the clock tree,
+where one flop clock pin of ``clk_core`` reaches 63 ps at SS and 39 flops of ``clk_cfg`` up to 72 ps. Revision B's
 ``four-state-final`` first failed with no verdict, because release 1.1's own checks wrote the same simulation folder at
 the same time, and passed when run alone. ``make handoff`` passed every check on revision B's layout (view ports
 within 1% or 0.5 ps, worst ``scan_out[10]`` +0.93 ps at SS).
 
 The grade's own clock tree check failed on ``clk_cfg``: its flat tree, one BUFx16f for 79 flops, reaches 64 ps of slew
-at SS at 39 of them over the denser M6 (bound 60 ps; sign-off's slew check at TT passed). M's ``clk_core`` arrives
+at SS at 39 of them over the denser M6 (bound 60 ps; sign-off's slew check at TT passed). The 39 are the registers of
+the register port's request gate, which drives them without buffers; M's are the same. M's ``clk_core`` arrives
 16.5 ps after revision B's at SS (bound 10 ps): revision B's tree, built to 50 ps, arrives 9 ps earlier than in run
 Z3, and M's trial without its trim had been judged against run Z3's. Both stay open, and so does the grade's VSS
 drop. ``make handoff-wide`` and ``make handoff-1g`` passed every check on W's and the grade's layouts, the grade's
 abstract equal to revision B's in outline and signal pins, and ``make power-groups`` passed on release 1.1, revision B,
 W and the grade.
 
+Runs Z5 and Z6: the grade's VSS drop and the trees of the grade and M
+---------------------------------------------------------------------
+
+Three targets were left open by run Z4: the grade's VSS drop (14.7 mV against 14.6), the own clock tree check on the
+grade and M (the register port's request gate drives 39 registers with no buffer, 64 and 72 ps of slew at SS, and one
+of M's ``clk_core`` flops at 63 ps), and M's ``clk_core`` arrival (16.5 ps after revision B's at SS, bound 10).
+
+- VSS drop. Sign-off's map of run Z4 puts the grade's VSS peak under the VDD spine bundle at the VDD bump
+  (56.49, 67.89), 30 um from the VSS bump rows, where the VSS current crosses 10 um of M6 to the VSS column at
+  41.49 um (four straps, 40.46 to 42.58 um). ``make grade-grid-trial`` on run Z4's layout with its power (67.58 mW in
+  the trial's terms) read 12.94 and 14.01 mV as built, 11.76 and 12.04 mV with four more straps on each outer spine
+  column toward the centre line (VSS to 45.39 um, VDD from 82.64 um), and 10.92 and 11.06 mV with eight. The grade takes
+  four (``GRID_SPINE_INNER_STRAPS``); each stays within 7.5 um of its bump, and the bump centres are unchanged.
+- Register port clock. A clock gate of a flat tree that drives more than ``CLOCK_FLAT_GATE_SINKS`` (32) registers is
+  copied: each copy takes the clock, enable and test enable of the gate and an equal share of the registers, west to
+  east, and stands at their centre (``flow/cts_1g.tcl``). Sign-off's ``equiv`` proves the copies as enables. The
+  request gate becomes two gates of 19 and 20 registers in the grade and M.
+- M's ``clk_core``. M's tree has one level more than revision B's on most paths (path depth 5 to 7 against 5 to 6,
+  twelve buffers at a fourth level against two), and the extra stage's cell delay grows at SS, so M came out late at
+  SS and on time at FF. Trial layouts with a tighter slew aim
+  (40 ps: 34 ps later at SS; 45 ps: the tree builder gave the port two first buffers) or the first buffer beside the
+  port (the port's 80 um wire then hangs on the buffer's output, 15 ps earlier at SS but 8 ps later at FF) did not
+  close it. With the first buffer in line below the ``clk_core`` pin (``CLOCK_ROOT_PLACE``), the port's wire runs
+  straight, and M arrives 7.3 ps after revision B's at SS and 1.6 ps before it at FF.
+
+Run Z5 is the layout of the grade and M with these changes (the grade's and M's flow settings of this commit but for
+the grade's ``clk_core`` trim), each signed off with ``--record``; ``make release-1.1-check``, ``revb-check`` and
+``wide-check`` rebuilt the other three layouts equal to run Z4's after the change to ``flow/bump_sources.tcl``, and
+``make mem-check`` rebuilt M's equal to run Z5's. M passed every target: SIGNOFF PASS (30 checks, setup +154.7 ps,
+hold +6.9 ps, drop 12.4 and 12.6 mV), the own checks (clock tree 59 ps at its worst flop, ``clk_cfg`` within 60 ps),
+``make mem-clock-arrival`` (+7.3 / -1.6 ps on ``clk_core``, -7.7 / -1.7 ps on ``clk_cfg``), ``make power-groups-mem``
+and ``make handoff-mem`` (every check, view ports within 1% or 0.5 ps, the abstract equal to revision B's in outline
+and signal pins). The grade read 12.6 mV on VDD and 12.8 mV on VSS, but its ``clk_core`` arrived 8.7 ps before
+revision B's at SS and 5.2 ps at FF, 0.2 ps over the bound: the new grid moved its placement and its tree.
+
+``make grade-clock-trial`` (``flow/clock_trial.tcl``) times the port registers of a routed layout with sign-off's
+parasitics (``signoff run --only parasitics``), for comparing trial layouts; its means differ from sign-off's by an
+offset, so only differences count. On the grade's layouts, against run Z5's layout (282.1 ps at SS, 162.3 ps at FF):
+
+.. list-table:: Grade, ``clk_core`` trials (run Z6), mean arrival at the port registers against run Z5's layout (ps)
+   :header-rows: 1
+
+   * - Root of ``clk_core``
+     - SS
+     - FF
+     - Expected against revision B, SS / FF
+   * - BUFx24 as the first tree buffer (``CLOCK_ROOT_CELL``)
+     - -2.7
+     - -0.2
+     - -11.4 / -5.4
+   * - BUFx24 and a BUFx6f trim
+     - +19.5
+     - +11.2
+     - +10.8 / +6.0
+   * - BUFx24 and a BUFx4f trim
+     - +19.1
+     - +9.7
+     - +10.4 / +4.5
+   * - BUFx4f trim (``CLOCK_ROOT_TRIM``), chosen
+     - +14.5
+     - +5.6
+     - +5.8 / +0.4
+
+The first row was timed by an earlier form of the same script with the flow's constraints, and its layout was not kept.
+Run Z6 is the grade's layout with the BUFx4f trim (commit 008cfe6), the same DEF as its trial, signed off with
+``--record``: SIGNOFF OPEN on its pending rows only (26 passed), setup +25.1 ps, hold +7.7 ps, drop 12.6 mV on VDD
+(1.80%) and 12.8 mV on VSS (1.83%) at the header macros of banks 1 and 2, against the grade's 14.3 and 14.6 mV, and
+``clk_core`` 5.1 ps after revision B's at SS and 0.8 ps at FF (``clk_cfg`` 7.6 and 0.8 ps before).
+On its output the own checks passed (clock tree: worst flop 51 ps and macro 60 ps at SS, ``clk_cfg`` 56 ps), and so
+did ``make grade-clock-arrival``, ``make power-groups-1g`` and ``make handoff-1g`` (every check, view ports within 1%
+or 0.5 ps, worst ``scan_out[11]`` +1.29 ps at SS, the abstract equal to revision B's in outline and signal pins).
+``signoff_z5_z6.txt`` beside this file holds excerpts of the three sign-offs, and ``ade_mem_layout_z5.png`` and
+``ade_1g_layout_z6.png`` are the flow's pictures of M's and the grade's final DEFs.
+
+Run Z5 also took the port figures of revision B's layout of run Z4 (``make port-timing`` with that run's parasitics),
+which the integration notes now give: the worst setup at SS is ``msg0_valid`` at 169.2 ps, and the worst port hold
+``msg0_operand[25]`` at 9.0 ps at FF.
+
 Not run
 -------
 
 - ``make signoff`` on a clean checkout of commit 4732e3d or later, with the release bars.
-- The port figures of run Z4's layouts, and M's hand-off views and power groups.
+- The port figures of the layouts of release 1.1, the grade, W and M (revision B's are run Z5's).
 - A third grid for any configuration: each met 2.5% a rail with the grids above.

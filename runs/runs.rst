@@ -671,6 +671,26 @@ Area is the die area. Each run has its record beside this file.
      - 0
      - 21,217 and 21,216
      - ``bump_pitch.rst``
+   * - Z5
+     - 3
+     - the grade and M laid out with copied flat-tree clock gates, the grade's straps at the outer spine columns and M's first tree buffer in line below its pin (commit 008cfe6 but for the grade's trim), each signed off with ``--record``; the other three rebuilt; revision B's port figures
+     - +25.0 (grade), +154.7 (M) (sign-off)
+     - 0
+     - +7.5, +6.9 (sign-off)
+     - 0
+     - 0
+     - 21,217
+     - ``bump_pitch.rst``
+   * - Z6
+     - 3
+     - grade trial layouts of ``clk_core``'s root timed on sign-off's parasitics, and the grade with a BUFx4f trim (commit 008cfe6), signed off with ``--record``
+     - +25.1 (sign-off)
+     - 0
+     - +7.7 (sign-off)
+     - 0
+     - 0
+     - 21,217
+     - ``bump_pitch.rst``
 
 Run E is the layout of commit c1c7119: the same flow as run D with the pad
 via on M7 and the header memories 72 nm from the operand memories. It failed
@@ -863,4 +883,14 @@ failed. Run Z4 is the layout of each configuration with trees built to 50 ps
 and new root trims, each signed off with ``--record`` (sign-offs three and
 then two at a time on 3 to 5 cores each), with the own checks, revision B's
 hand-off and the power groups of release 1.1, revision B and W on their
-output. No clean-checkout ``make signoff`` has run on these layouts.
+output. Run Z5 lays out the grade and M again: a clock gate of a flat tree
+with more than 32 registers is copied, the grade's outer spine columns carry
+four more M7 straps, and M's first ``clk_core`` tree buffer stands in line
+below its pin. M passed every target (sign-off, own checks, clock arrival,
+power groups, hand-off); the grade met its drop targets but arrived 5.2 ps
+early at FF. Run Z5 also rebuilt release 1.1, revision B and W equal to run
+Z4's DEFs, and took revision B's port figures. Run Z6 chose the grade's
+``clk_core`` root on trial layouts timed with sign-off's parasitics (``make
+grade-clock-trial``) and signed off the grade with a BUFx4f trim, with its own
+checks, power groups and hand-off. No clean-checkout ``make signoff`` has run
+on these layouts.

@@ -18,35 +18,35 @@ ade,wire_length_um,455697
 ade_1g,bench_frames_per_cycle,0.5
 ade_1g,bench_latency_cycles,12
 ade_1g,bench_msgs_per_cycle,2
-ade_1g,cell_area_um2,7810.51
+ade_1g,cell_area_um2,7835.03
 ade_1g,core_area_um2,20586.7
 ade_1g,die_area_um2,21216.5
 ade_1g,excepted_endpoints,300
 ade_1g,exceptions,18
-ade_1g,hold_slack_ns,0.006592
+ade_1g,hold_slack_ns,0.007656
 ade_1g,max_delays_ns,1
 ade_1g,period_ns,1
-ade_1g,power_mw,71.82
-ade_1g,setup_slack_ns,0.026812
+ade_1g,power_mw,71.7818
+ade_1g,setup_slack_ns,0.025065
 ade_1g,synth_cells,37693
-ade_1g,timed_endpoints,52930
-ade_1g,wire_length_um,452174
+ade_1g,timed_endpoints,52932
+ade_1g,wire_length_um,453860
 ade_mem,bench_frames_per_cycle,0.5
 ade_mem,bench_latency_cycles,12
 ade_mem,bench_msgs_per_cycle,2
-ade_mem,cell_area_um2,7801.71
+ade_mem,cell_area_um2,7787.63
 ade_mem,core_area_um2,20586.7
 ade_mem,die_area_um2,21216.5
 ade_mem,excepted_endpoints,300
 ade_mem,exceptions,18
-ade_mem,hold_slack_ns,0.008609
+ade_mem,hold_slack_ns,0.006926
 ade_mem,max_delays_ns,1.176
 ade_mem,period_ns,1.176
-ade_mem,power_mw,73.2171
-ade_mem,setup_slack_ns,0.155073
+ade_mem,power_mw,73.1908
+ade_mem,setup_slack_ns,0.154718
 ade_mem,synth_cells,38077
-ade_mem,timed_endpoints,53006
-ade_mem,wire_length_um,479676
+ade_mem,timed_endpoints,53008
+ade_mem,wire_length_um,477464
 ade_revb,bench_frames_per_cycle,0.5
 ade_revb,bench_latency_cycles,12
 ade_revb,bench_msgs_per_cycle,2
