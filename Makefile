@@ -317,7 +317,8 @@ include flow/handoff.mk
 # whole run applies the release bars, so every fault is planted, nothing may be
 # pending and the figures must agree with runs/signoff.csv. A release run cannot
 # write that record, so signoff-record is a whole run of its own that does.
-# Release 1.1 and revision B, its metal-only change, each have a configuration.
+# Release 1.1 and revision B each have a configuration here; the grade's, W's and M's
+# are set in their own make files.
 SIGNOFF_CONFIG := signoff/ade.toml
 REVB_SIGNOFF_CONFIG := signoff/ade_revb.toml
 SIGNOFF_DIR := $(BUILD)/signoff

@@ -33,7 +33,7 @@ handoff-check:
 # The views are built from copies of the final layout, so that a new run of the flow
 # cannot change the source of one view under another. Handing off builds no layout:
 # run make final first.
-# The views are those of revision B, the metal-only change of release 1.1.
+# The views are those of revision B's layout, laid out from its RTL in build/revb.
 HANDOFF_FINAL_DIR ?= $(REVB_FINAL_DIR)
 HANDOFF_SOURCES := $(addprefix $(HANDOFF_FINAL_DIR)/,ade.gds ade.v ade.def 6_final.odb)
 HANDOFF_COPIES := $(addprefix $(HANDOFF_INPUTS)/,$(notdir $(HANDOFF_SOURCES)))

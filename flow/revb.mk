@@ -1,7 +1,7 @@
 # REVISION B
-# Revision B is a metal-only change of the release 1.1 layout. The RTL, bench and model
-# of release 1.1 stay as they are. The patches in eco/ are applied to a copy under
-# build/revb, which revision B's synthesis, sign-off and bench read.
+# Revision B is release 1.1's function changed by the patches in eco/. The RTL, bench
+# and model of release 1.1 stay as they are: the patches are applied to a copy under
+# build/revb, which revision B's synthesis, layout, sign-off and bench read.
 REVB_DIR := $(BUILD)/revb
 REVB_PATCHES := eco/revb_rtl.patch $(wildcard eco/revb_bench.patch)
 REVB_SOURCES := $(REVB_DIR)/design.json
@@ -29,7 +29,7 @@ REVB_RTL = $(wildcard $(REVB_DIR)/rtl/*_pkg.sv) $(filter-out %_pkg.sv,$(sort $(w
 
 # SYNTHESIS OF REVISION B
 # The same script and settings as release 1.1, on the patched RTL. Its netlist is the
-# reference of the equivalence check of the metal-only change.
+# one that revision B's layout starts from and that its own checks read.
 .PHONY: revb-synth
 revb-synth: $(REVB_SYNTH_DIR)/ade_synth.v
 

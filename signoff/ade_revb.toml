@@ -51,7 +51,6 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after the first global placement"
 
-# METAL-ONLY CHANGE
 # FAULTS
 # The project's faults are planted in what this configuration reads. A fault in the
 # RTL or bench makes the patched copy again.
