@@ -68,9 +68,8 @@ export SETUP_SLACK_MARGIN = 10
 export HOLD_SLACK_MARGIN = 5
 
 # CLOCK TREE
-# The tree aims at the sign-off clock slew limit (60 ps, judged at the typical
-# corner) already at the slow corner. Timing is repaired in cts.tcl, once the
-# constraints are read again against the tree.
+# Timing is repaired in cts.tcl, once the constraints are read again against the
+# tree.
 export PRE_CTS_TCL = $(DESIGN_DIR)/cts_prepare.tcl
 # The tree aims at 50 ps of slew, 10 ps under the bound of the own clock tree check:
 # built to 60 ps on estimated wires, a flop behind a clock gate reached 62 ps at SS
@@ -105,7 +104,7 @@ export SRAM_CLOCK_ADVANCE = fakeregfile_64x64 60 fakeram7_256x32 20
 # on the buffer of the outer half beside it.
 export SRAM_CLOCK_SIBLINGS = u_macro_hi u_macro_lo
 # The shared buffer drives two clock pins of 25 fF. A BUFx12f gave the inner half a
-# clock slew of 68 ps at SS, over the tree's 60 ps.
+# clock slew of 68 ps at SS, over the own clock tree check's 60 ps.
 export SRAM_CLOCK_SIBLING_BUFFER = BUFx24_ASAP7_75t_R
 # The header macros' BUFx12f left their two clock pins at 62 ps at SS.
 export SRAM_CLOCK_BUFFER = BUFx16f_ASAP7_75t_R
