@@ -4,8 +4,8 @@ Release history
 Up to release 1.6 the product layout of ``ade`` is release 1.1, and revision B is a metal-only change of it. The 1.0 GHz
 grade is a new layout of revision B's function that drops into the same place, derivative W is revision B's block laid
 out for another cluster, and derivative M is revision B's block with other operand memories in the product's place.
-After release 1.6 every layout was made again for a bump array of both rails at a 30 um pitch, and revision B is laid
-out from its RTL (run record, Bump pitch). No release has been closed on those layouts yet. Every release is closed by ``make signoff`` on a clean checkout of one commit, which builds each layout, compares its DEF
+From release 1.7 every layout is fed from one bump array of both rails at a 30 um pitch, and revision B is laid out
+from its RTL (run record, Bump pitch). Every release is closed by ``make signoff`` on a clean checkout of one commit, which builds each layout, compares its DEF
 with the release run's and runs the whole sign-off of each configuration. The runs named here are those of the run
 record (Runs). The excerpt of the latest release run is ``runs/make_signoff_release.txt``, and each earlier one is
 that file at its release's record commit. The flow routes the block on M2 to M7 with no overflow and no router
@@ -13,6 +13,97 @@ violations, and timing is met at both corners in both modes.
 
 Figures that rest on the SRAMs' abstract, typical-only views (timing through the memories, power and IR drop) are
 estimates in every release.
+
+Release 1.7, bump array at a 30 um pitch
+----------------------------------------
+
+Release 1.7 feeds every configuration from one array of bumps on M7 at a 30 um pitch shared by both rails, the rails
+taking turns by row: 12 bumps a rail on the product's die and 14 on W's. Each layout was made again for it (run
+record, Bump pitch): release 1.1 and revision B with M6 pairs at 2.7 um and spine bundles of eight M7 straps, W with
+bundles of six, the grade and M with M6 pairs at 1.8 um and bundles of twelve, the grade's two outer spine columns
+with four more straps toward the centre line. Revision B is laid out from its RTL with release 1.1's flow, settings
+and constraints, and keeps release 1.1's PINS section. Clock trees are built to 50 ps of slew; in the grade and M a flat tree's
+clock gate with more than 32 registers is copied, the grade's ``clk_core`` root has a BUFx4f trim and M's first ``clk_core``
+tree buffer stands in line below its pin. ``make bump-pitch`` fails on two bumps closer than 30 um. The RTL, bench,
+constraints, pins and outlines are those of release 1.6. Revision B's metal-only patch of release 1.1's earlier
+routing stays in the tree and runs at commit 60fa6fb; no target of this release reads it.
+
+.. image:: ../runs/ade_revb_layout.png
+   :width: 240px
+   :alt: Routed layout of ade, revision B
+
+The release run is ``make signoff`` on a clean checkout of commit 023a4cb, with no locked copy of the limits beside it
+and an empty home folder (run Z7, 202 min 9 s). The checkout was not changed while it ran. The sign-offs ran three at a
+time on 5 cores each (release 1.1, revision B and the grade) and then two (W and M). The run rebuilt all five DEFs
+equal to those signed off with ``--record`` in runs Z4 to Z6 byte for byte, and its bump, bump pitch and pin checks
+passed.
+
+.. list-table:: DEFs rebuilt in run Z7
+   :header-rows: 1
+
+   * - Layout
+     - DEF
+     - Signed off with ``--record``
+   * - Release 1.1
+     - 8d9a90d5...1da85
+     - run Z4
+   * - Revision B
+     - 30051b58...d6257b
+     - run Z4
+   * - 1.0 GHz grade
+     - 759a651f...bb0c20
+     - run Z6
+   * - W
+     - d9522e3c...f49973
+     - run Z4
+   * - M
+     - 6265ec8f...4e2b98
+     - run Z5
+
+.. list-table:: Sign-off in run Z7
+   :header-rows: 1
+
+   * - Configuration
+     - Result
+     - Checks
+     - Setup at SS, hold at FF
+     - Static drop, VDD / VSS
+   * - Release 1.1
+     - SIGNOFF PASS under the release bars, nothing pending
+     - 29, faults 8 of 8, record 18 of 18
+     - +158.5 ps, +8.5 ps
+     - 14.8 / 15.0 mV (2.12%, 2.14%)
+   * - Revision B
+     - SIGNOFF PASS under the release bars, nothing pending
+     - 29, faults 8 of 8, record 18 of 18
+     - +157.2 ps, +7.8 ps
+     - 14.8 / 15.0 mV (2.12%, 2.14%)
+   * - 1.0 GHz grade
+     - SIGNOFF OPEN, open only on its pending rows (bench, gatesim, coverage and mutants on ``reset_core``)
+     - 26 passed, faults 8 of 8, record 18 of 18
+     - +25.1 ps, +7.7 ps
+     - 12.6 / 12.8 mV (1.80%, 1.83%)
+   * - W
+     - SIGNOFF PASS under the release bars, nothing pending
+     - 29, faults 8 of 8, record 18 of 18
+     - +155.0 ps, +7.4 ps
+     - 13.6 / 14.3 mV (1.94%, 2.05%)
+   * - M
+     - SIGNOFF PASS under the release bars, nothing pending
+     - 30, faults 9 of 9, record 18 of 18
+     - +154.7 ps, +6.9 ps
+     - 12.4 / 12.6 mV (1.76%, 1.80%)
+
+``lock`` was not applicable in this run, since no locked copy stands beside a clean checkout; ``make signoff-function``
+and its counterparts compare the copies with the lock in CI. Revision B's sign-off no longer holds its layout to
+release 1.1's (``frozen``), so it has one check fewer than in release 1.6, and the patch's fault
+``held_layer_jog`` with it: eight faults, as release 1.1's. Each configuration's figures equal those of its run with ``--record``. The reset probe, every own check of the five layouts
+(scan shift, four-state reset, SLVT share, GDS layers, clock tree, shift hold on 12,145 of 12,145 scan inputs, spare
+cells), the grade's and M's clock arrival (``clk_core`` +5.1 / +0.8 ps and +7.3 / -1.6 ps against revision B's at SS /
+FF), the power groups of all five and the four hand-offs passed; every port arc of the hand-off views is within 1% or
+0.5 ps of sign-off's, and the grade's and M's abstracts equal revision B's in outline and signal pins. The commits after
+023a4cb up to the release record change documents, run records and two comments of M's flow settings, after
+which ``make mem-check`` rebuilt M's DEF equal to run Z5's.
 
 Release 1.6, derivative M
 -------------------------

@@ -306,9 +306,17 @@ Run Z5 also took the port figures of revision B's layout of run Z4 (``make port-
 which the integration notes now give: the worst setup at SS is ``msg0_valid`` at 169.2 ps, and the worst port hold
 ``msg0_operand[25]`` at 9.0 ps at FF.
 
+Release run
+-----------
+
+Run Z7 is ``make signoff`` on a clean checkout of commit 023a4cb, release 1.7 (run record Runs, excerpt
+``make_signoff_release.txt``). It rebuilt the DEFs of runs Z4 (release 1.1, revision B, W), Z5 (M) and Z6 (the grade)
+byte for byte and gave the same sign-off figures under the release bars: SIGNOFF PASS for release 1.1, revision B, W
+and M, SIGNOFF OPEN for the grade on its pending rows only. The bump pitch check, the own checks, clock arrival, power
+groups and hand-offs passed.
+
 Not run
 -------
 
-- ``make signoff`` on a clean checkout of commit 4732e3d or later, with the release bars.
 - The port figures of the layouts of release 1.1, the grade, W and M (revision B's are run Z5's).
 - A third grid for any configuration: each met 2.5% a rail with the grids above.

@@ -691,6 +691,16 @@ Area is the die area. Each run has its record beside this file.
      - 0
      - 21,217
      - ``bump_pitch.rst``
+   * - Z7
+     - 3
+     - release 1.7, ``make signoff`` of all five configurations on a clean checkout of commit 023a4cb
+     - +158.5, +157.2, +25.1, +155.0 and +154.7 (sign-off)
+     - 0
+     - +8.5, +7.8, +7.7, +7.4 and +6.9 (sign-off)
+     - 0
+     - 0
+     - 21,217 and 21,216
+     - ``make_signoff_release.txt``
 
 Run E is the layout of commit c1c7119: the same flow as run D with the pad
 via on M7 and the header memories 72 nm from the operand memories. It failed
@@ -892,5 +902,19 @@ early at FF. Run Z5 also rebuilt release 1.1, revision B and W equal to run
 Z4's DEFs, and took revision B's port figures. Run Z6 chose the grade's
 ``clk_core`` root on trial layouts timed with sign-off's parasitics (``make
 grade-clock-trial``) and signed off the grade with a BUFx4f trim, with its own
-checks, power groups and hand-off. No clean-checkout ``make signoff`` has run
-on these layouts.
+checks, power groups and hand-off.
+
+Run Z7 is release 1.7: ``make signoff`` on a clean checkout of commit 023a4cb
+(202 min 9 s), with an empty home folder and no locked copy of the limits beside
+it, so that ``lock`` was not applicable. The checkout was not changed while it
+ran. The five sign-offs ran three at a time (release 1.1, revision B and the
+grade) and then two (W and M), each on 5 cores, as ``make signoff`` does. The
+run rebuilt the five DEFs equal to those of runs Z4 to Z6, passed the bump,
+bump pitch and pin checks, gave SIGNOFF PASS under the release bars for
+release 1.1 (29 checks, faults 8 of 8), revision B (29, faults 8 of 8), W (29,
+faults 8 of 8) and M (30, faults 9 of 9), each with record 18 of 18, and
+SIGNOFF OPEN for the grade with only its pending rows open. Every figure
+equals its run with ``--record``. The reset probe, the own
+checks of the five layouts, the grade's and M's clock arrival, the power
+groups of the five and the four hand-offs passed. The excerpt is
+``make_signoff_release.txt``.
