@@ -70,6 +70,7 @@ Open or estimated:
 
 - The port figures of the layouts of release 1.1, the grade, W and M of this commit are not made.
 - Revision B's metal-only patch (`eco/revb_patch.tsv`, `make revb-eco`, `revb-drc-seeds`, `revb-drc-windows`) fits only the routing of release 1.1 up to release 1.6 and runs at commit 60fa6fb. Revision B's layout has its own cells and routing, and sign-off does not hold it to release 1.1's.
+- Sign-off's `frozen` no longer applies to revision B, and no check compares its pins with release 1.1's directly. They are held only through M: M's abstract equals revision B's in signal pins (`abstract_compare`), and M's pins stand at release 1.1's places (`mem-pins-check`, M's floorplan targets). The two PINS sections were compared equal on run Z7's DEFs.
 - W's bank queues sit between the ingress and their banks and `reg_core` at the west, not where planned, and W's port registers lie up to 34.9 um (Manhattan) from their pins, 339 of 1,360 over the plan's 14 um (release 1.5's layout, run X4). Nothing is fenced.
 - The grade is open on the locked bench's `reset_core` bound, which no stimulus within the interface note meets at 1.0 GHz. At the bench's phase of `clk_cfg` the bench passes at 1.15 ns and fails at 1.13 ns and below (run W1, `signoff/pending`), so the grade's `coverage` and `mutants` are not measured.
 - The grade's `clk_core` trim and M's first tree buffer in line below its pin are chosen on trial layouts and must be chosen again after any change ahead of the tree (`make grade-clock-arrival` and `mem-clock-arrival` fail on drift). The grade's arrival moved 16 ps at SS with its grid, which the flow's own extraction did not show: trials are judged on sign-off's parasitics (`make clock-trial`). The grade's worst macro clock pin reaches the own check's 60 ps, and M's worst flop 59 ps.
